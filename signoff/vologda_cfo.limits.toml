@@ -77,3 +77,8 @@ max = 392
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 1
+
+# Outline at the starting utilization, from the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max = 24300
