@@ -91,7 +91,8 @@ measure: $(MEASURE_GP_DEF) $(MEASURE_DEF) $(if $(wildcard $(MEASURE_CTS_ODB)),$(
 	$(MEASURE_RUN) --gp-def $(MEASURE_GP_DEF) --def $(MEASURE_DEF) --cts-def $(MEASURE_CTS_DEF) --out $(MEASURE_BUILD)
 
 # See the measurement fail on a layout whose core lost its upper half of rows,
-# on the placed layout with the SLVT limit tightened below its share, and once
+# on the placed layout with the SLVT limit tightened below its share and the
+# instance plan set to the estimate from before synthesis, and once
 # the tree is built, on that layout with the skew limit tightened to 1 ps
 measure-bad: $(MEASURE_GP_DEF) $(MEASURE_DEF) $(if $(wildcard $(MEASURE_CTS_ODB)),measure-bad-clock)
 	mkdir -p $(MEASURE_BUILD)/bad
@@ -102,9 +103,10 @@ measure-bad: $(MEASURE_GP_DEF) $(MEASURE_DEF) $(if $(wildcard $(MEASURE_CTS_ODB)
 	$(MEASURE_RUN) --only layout --gp-def $(MEASURE_BUILD)/bad/shrunk_core.def --def $(MEASURE_DEF) \
 	  --out $(MEASURE_BUILD)/bad/core > $(MEASURE_BUILD)/bad/core.log; status=$$?; cat $(MEASURE_BUILD)/bad/core.log; test $$status -ne 0
 	grep -q '^measure: utilization_gp = .*: FAIL$$' $(MEASURE_BUILD)/bad/core.log
-	$(MEASURE_RUN) --only layout --gp-def $(MEASURE_GP_DEF) --def $(MEASURE_DEF) --slvt-max 1 \
+	$(MEASURE_RUN) --only layout --gp-def $(MEASURE_GP_DEF) --def $(MEASURE_DEF) --slvt-max 1 --instances-plan 52000 \
 	  --out $(MEASURE_BUILD)/bad/slvt > $(MEASURE_BUILD)/bad/slvt.log; status=$$?; cat $(MEASURE_BUILD)/bad/slvt.log; test $$status -ne 0
 	grep -q '^measure: slvt_share = .*: FAIL$$' $(MEASURE_BUILD)/bad/slvt.log
+	grep -q '^measure: instances = .*: FAIL$$' $(MEASURE_BUILD)/bad/slvt.log
 	@echo "measure: every bad input failed, as it must"
 
 measure-bad-clock: $(MEASURE_CTS_DEF)

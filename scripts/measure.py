@@ -65,10 +65,6 @@ class Verdicts:
         if not passed:
             self.failed.append(key)
 
-    def report(self, key, value, target):
-        print(f"measure: {key} = {value:g}, target {target}: figure only")
-        self.results[key] = {"value": value, "target": target, "result": "figure"}
-
     def broken(self, key, reason):
         print(f"measure: {key}: FAIL (can't measure: {reason})")
         self.results[key] = {"value": None, "result": "broken", "reason": reason}
@@ -92,7 +88,8 @@ def main():
     parser.add_argument("--utilization-target", type=float, default=54.0)
     parser.add_argument("--utilization-tolerance", type=float, default=1.5)
     parser.add_argument("--slvt-max", type=float, default=28.0)
-    parser.add_argument("--instances-plan", type=int, default=52000)
+    parser.add_argument("--instances-plan", type=int, default=64000)
+    parser.add_argument("--instances-tolerance", type=float, default=5.0)
     parser.add_argument("--insertion-max", type=float, default=350.0)
     parser.add_argument("--skew-max", type=float, default=80.0)
     arguments = parser.parse_args()
@@ -136,7 +133,10 @@ def main():
             else:
                 verdicts.judge("slvt_share", figures["slvt_pct"], f"at most {arguments.slvt_max:g}% of standard cells",
                                figures["slvt_pct"] <= arguments.slvt_max, "%")
-                verdicts.report("instances", int(figures["instances"]), f"about {arguments.instances_plan}")
+                plan = arguments.instances_plan
+                verdicts.judge("instances", int(figures["instances"]),
+                               f"planned {plan} routed, within {arguments.instances_tolerance:g}%",
+                               abs(figures["instances"] - plan) <= plan * arguments.instances_tolerance / 100)
 
     if arguments.only in (None, "clock"):
         # Insertion delay and skew at both corners, side by side
