@@ -15,7 +15,7 @@ include scripts/checks.mk
 include flow/power.mk
 include flow/handoff.mk
 
-.PHONY: all ci test model-test unit function mutants coverage runs-pictures macro-libs early place-checks place-checks-bad checks-bad signoff handoff
+.PHONY: all ci test model-test unit function mutants coverage runs-pictures macro-libs early place-checks place-checks-bad checks-bad signoff handoff port-slack port-slack-bad
 
 all: place
 
@@ -63,8 +63,17 @@ place-checks-bad: $(FLOW_BUILD)/3_place.def
 	printf 'source %s\nset_false_path -to [get_pins no_such_register/D]\n' $(abspath constraints/vologda_cfo.sdc) > build/bad/unmatched.sdc
 	! $(PYTHON) scripts/place_checks.py --def $(FLOW_BUILD)/3_place.def --modes flow --sdc build/bad/unmatched.sdc --log build/bad/place_checks
 
+# Worst slack of each port group, read from the sign-off run's timing tables
+port-slack:
+	$(PYTHON) scripts/port_slack.py build/signoff/vologda_cfo/timing
+
+# See it fail on a timing folder with no tables
+port-slack-bad:
+	mkdir -p build/bad/no_timing
+	! $(PYTHON) scripts/port_slack.py build/bad/no_timing
+
 # Own checks must fail on a bad input
-checks-bad: xcheck-bad pulses-bad check-floorplan-bad macro-libs-bad equiv-bad place-checks-bad cell-models-bad scan-shift-bad measure-bad power-sources-bad
+checks-bad: xcheck-bad pulses-bad check-floorplan-bad macro-libs-bad equiv-bad place-checks-bad cell-models-bad scan-shift-bad measure-bad power-sources-bad port-slack-bad
 
 macro-libs-bad:
 	mkdir -p build/bad
@@ -94,6 +103,7 @@ signoff: macro-libs final
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(abspath $(SCAN_NETLIST)) CELL_MODELS='$(ROUTED_CELLS)' || status=1; \
 	$(MAKE) --no-print-directory pulses PULSES_NETLIST=$(abspath $(SCAN_NETLIST)) CELL_MODELS='$(ROUTED_CELLS)' || status=1; \
 	$(MAKE) --no-print-directory measure MEASURE_DEF=$(FLOW_BUILD)/6_final.def || status=1; \
+	$(MAKE) --no-print-directory port-slack || status=1; \
 	$(MAKE) --no-print-directory handoff handoff-bad || status=1; \
 	rm -f $(SCAN_NETLIST); \
 	exit $$status
