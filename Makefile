@@ -15,7 +15,7 @@ include scripts/checks.mk
 include flow/power.mk
 include flow/handoff.mk
 
-.PHONY: all ci test model-test unit function mutants coverage runs-pictures macro-libs early place-checks place-checks-bad checks-bad signoff handoff port-slack port-slack-bad
+.PHONY: all ci test model-test unit function mutants coverage runs-pictures macro-libs early place-checks place-checks-bad checks-bad signoff handoff port-slack port-slack-bad bench-bad
 
 all: place
 
@@ -73,12 +73,35 @@ port-slack-bad:
 	! $(PYTHON) scripts/port_slack.py build/bad/no_timing
 
 # Own checks must fail on a bad input
-checks-bad: xcheck-bad pulses-bad check-floorplan-bad macro-libs-bad equiv-bad place-checks-bad cell-models-bad scan-shift-bad measure-bad power-sources-bad port-slack-bad
+checks-bad: xcheck-bad pulses-bad check-floorplan-bad macro-libs-bad equiv-bad place-checks-bad cell-models-bad scan-shift-bad measure-bad power-sources-bad port-slack-bad bench-bad
 
 macro-libs-bad:
 	mkdir -p build/bad
 	printf 'library (bad) {\n  cell (bad) {\n  }\n}\n' > build/bad/no_power.lib
 	! $(PYTHON) scripts/macro_liberty.py build/bad/no_power.lib build/bad/out.lib
+
+# See the reuse run fail in the simulator on a copy of its vectors in which the
+# first burst that leaves on a later burst's descriptor is expected to keep its own tag
+BENCH_BAD = build/bad/bench
+BENCH_CELLS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v)
+BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+  $(wildcard macros/*.sv) tb/vologda_cfo_tb.sv
+bench-bad:
+	@echo "bench-bad: reuse run with the first reused burst expected to keep its own tag"
+	mkdir -p $(BENCH_BAD)/cases
+	cp tests/cases/reuse.stim tests/cases/reuse.len $(BENCH_BAD)/cases/
+	awk 'NR > 1 && $$10 != $$2 && !n { n = NR - 1; $$10 = $$2 } 1' tests/cases/reuse.bursts > $(BENCH_BAD)/cases/reuse.bursts
+	awk 'FNR == NR { if (FNR > 1 && $$10 != $$2 && !n) { n = FNR - 1; tag = $$2 } next } \
+	  substr($$0, 2, 1) == "3" { burst++ } \
+	  burst == n && substr($$0, 2, 1) ~ /[23]/ { $$0 = substr($$0, 1, 2) tag substr($$0, 5) } 1' \
+	  tests/cases/reuse.bursts tests/cases/reuse.out > $(BENCH_BAD)/cases/reuse.out
+	! cmp -s tests/cases/reuse.out $(BENCH_BAD)/cases/reuse.out
+	printf '%s\n' $(foreach cell,$(BENCH_CELLS),'$(subst {file},$(cell),$(SIM_LIBRARY))') $(BENCH_SOURCES) > $(BENCH_BAD)/files.f
+	$(subst {top},vologda_cfo_tb,$(subst {files},$(BENCH_BAD)/files.f,$(SIM_COMMAND))) \
+	  +test=reuse +cases=$(BENCH_BAD)/cases +period_ns=0.8 > $(BENCH_BAD)/sim.log 2>&1; grep '^BENCH' $(BENCH_BAD)/sim.log | head -3
+	grep -q '^BENCH FAIL test=reuse .*: burst [0-9]* left with tag' $(BENCH_BAD)/sim.log
+	! grep -q '^BENCH PASS' $(BENCH_BAD)/sim.log
+	@echo "bench-bad: the reuse run failed on the wrong tag, as it must"
 
 test: model-test function xcheck pulses
 

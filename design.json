@@ -97,7 +97,8 @@
       "+test=phase_a",
       "+test=phase_b",
       "+test=slip",
-      "+test=test_modes"
+      "+test=test_modes",
+      "+test=reuse"
     ],
     "timescale": "1ns/1ps"
   },

@@ -12,7 +12,7 @@ The last column names the test or run that covers each finding. A bench run is
 a run of the top-level testbench, named by its ``+test`` value, and a check is
 named by its make target. Both are described in the Vologda-CFO
 specification, section Verification. A file under ``runs/`` is the record of
-a layout or power run. An entry marked planned does not exist yet.
+a layout or power run.
 
 .. list-table::
    :header-rows: 1
@@ -37,9 +37,14 @@ a layout or power run. An entry marked planned does not exist yet.
        that it accepted last on that descriptor, so a late estimate cannot
        move to another burst.
      - Bench runs gaps (spacings of 256 and 384), reset_adc and reset_dsp,
-       which check the tag and increment of each output burst. A
-       descriptor reused while two accepted bursts are in flight on it
-       (planned).
+       which check the tag and increment of each output burst. Bench run
+       reuse (starts closer than 256 cycles, whose fourth takes a descriptor
+       before its read while two accepted bursts are in flight on it, after
+       the earlier result, or too late for its own result to reach the
+       earlier burst, each followed by a clean start at the legal spacing),
+       which checks every burst's tag and increment, ADC_SPACING and
+       ADC_MISSING. ``make model-test`` (the burst table in the model).
+       ``make bench-bad`` (the reuse run fails on a wrong expected tag).
    * - R2
      - A head with about 110 invalid words kept the estimator busy until cycle
        261, so a clean burst at the legal spacing of 256 was refused, got no

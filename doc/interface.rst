@@ -546,9 +546,9 @@ Bits not listed read 0. The counters wrap at 2^16. ``LAST_EST`` and
 * A burst that the estimator accepted completes when its result is written,
   estimated or missing. A missing result writes increment 0, and ``LAST_PEAK``
   shows the result's peak bin, exponent and valid-word count in both cases.
-* A result is written only for the burst that the estimator accepted last on
-  that descriptor (see Where requests meet). A result that is not written
-  changes neither register and is not counted.
+* A result is written only while its own burst still holds the descriptor
+  (see Where requests meet). A result that is not written changes neither
+  register and is not counted.
 * When a start word and a result complete in the same cycle, ``LAST_EST`` and
   ``LAST_PEAK`` show the start word's completion, and each of the two counts
   in ``ADC_MISSING`` if it is missing.
@@ -754,10 +754,11 @@ Where requests meet
        fourth start after a burst comes before that burst's start word is read
        on the east side, the later start takes the descriptor, and the earlier
        burst leaves with the later burst's tag, and with its increment only if
-       that is already complete (else 0). A result is written only for the
-       burst that the estimator accepted last on the descriptor, so the
-       earlier burst's result never lands on it, even when both bursts were
-       accepted. If the descriptor changes within 10 cycles of that read, the
+       that is already complete (else 0). A result is written only while its
+       descriptor still holds the burst that produced it, so the earlier
+       burst's result never lands once the later start has taken the
+       descriptor, whether the estimator accepted, refused or fixed the later
+       burst. If the descriptor changes within 10 cycles of that read, the
        tag and increment that the earlier burst takes are not defined, and
        only its valid, start and length are.
    * - ``rst_cfg_n`` during a transfer

@@ -970,8 +970,8 @@ The reference model in ``model/`` follows the Vologda-CFO interface, section
 Arithmetic, bit for bit and generates the testbench's vectors. The top-level
 testbench (``tb/vologda_cfo_tb.sv``) checks every east word against the
 model's output, every clk_dsp cycle, and works the register port and the three
-resets. It has eleven runs: workload, gaps, edges, reset_adc, reset_dsp,
-reset_cfg, regs, phase_a, phase_b, slip and test_modes. The workload run
+resets. It has twelve runs: workload, gaps, edges, reset_adc, reset_dsp,
+reset_cfg, regs, phase_a, phase_b, slip, test_modes and reuse. The workload run
 prints the figures that the limits judge. You run each check below with
 ``make`` and its target, and ``make ci`` runs those marked CI.
 

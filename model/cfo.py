@@ -19,6 +19,7 @@ STATUS_MISSING = 2
 STATUS_FIXED = 3
 
 ACCEPT_SPACING = {64: 80, 128: 128, 256: 192}
+DESCRIPTORS = 4
 
 
 def log2(points):
@@ -37,6 +38,11 @@ def head_words(points):
 
 def minimum_valid_words(points):
     return points // 16
+
+
+def estimator_latency(points):
+    """EST_LATENCY, clk_adc cycles from the accepted start word to the result."""
+    return max(points // 8 - 5, points // 16 + 1) + points + 45
 
 
 def signed(value, bits):

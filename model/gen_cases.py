@@ -19,6 +19,32 @@ MINIMUM_SPACING = 256
 MISSING_TAIL = 130
 MISSING_SPACING = 104
 
+# Burst table timing in clk_adc cycles after a start word
+# A start word writes its descriptor within START_LATE cycles and a result lands
+# up to RESULT_LATE cycles after EST_LATENCY, behind the ingress and table
+# registers. The read side reads the start word READ_EARLY to READ_LATE cycles
+# after it entered, and a descriptor change within UNSTABLE cycles of that read
+# leaves the burst's tag and increment undefined, so no stimulus may put one there.
+START_LATE = 4
+RESULT_LATE = 10
+READ_EARLY = 372
+READ_LATE = 392
+UNSTABLE = 10
+
+# Reuse groups as (step, fourth) per FFT length
+# Three refused starts follow the first one step apart, and the fourth start
+# after the first comes `fourth` cycles after it and takes the first burst's
+# descriptor before its read. From group to group it comes while the first
+# result is still in flight, after that result, and so late that its own
+# result lands only after the first burst's read. The values keep every start
+# and result clear of the windows that the burst table model refuses.
+REUSE_GROUPS = {
+    64: ((8, 88), (8, 170), (24, 300)),
+    128: ((16, 165), (16, 230), (40, 300)),
+    256: ((32, 200), (32, 345), (60, 345)),
+}
+REUSE_GAP = 512
+
 # Controls per burst mode: (est_enable, fixed_enable, derotate_enable)
 MODE_ESTIMATE = 0
 MODE_DISABLED = 1
@@ -53,8 +79,27 @@ class BurstResult:
     mode: int
     fixed_inc: int
     accepted: bool
-    out_inc: int
     offset: float
+    start_status: int = cfo.STATUS_MISSING
+    start_inc: int = 0
+    estimate_status: int = cfo.STATUS_MISSING
+    estimate_inc: int = 0
+    leave_tag: int = 0
+    leave_inc: int = 0
+    leave_source: int = -1
+
+
+class StimulusError(ValueError):
+    """The stimulus meets a case whose outcome the interface leaves open."""
+
+
+@dataclass
+class Descriptor:
+    tag: int = 0
+    inc: int = 0
+    status: int = cfo.STATUS_MISSING
+    in_flight: int = 0
+    source: int = -1
 
 
 class Stimulus:
@@ -128,30 +173,31 @@ def simulate(stimulus):
     if sorted(plans) != starts:
         raise AssertionError("burst plans and start words disagree")
 
+    # Apply the acceptance rule and estimate each accepted head
     results = []
     last_accepted = None
     for start_cycle in starts:
         plan = plans[start_cycle]
-        est_enable, fixed_enable, derotate_enable = MODE_CONTROLS[plan.mode]
-        accepted = (est_enable and not fixed_enable and
-                    (last_accepted is None or
-                     start_cycle - last_accepted >= cfo.ACCEPT_SPACING[points]))
-        peak_bin = exponent = valid_count = 0
+        est_enable, fixed_enable, _ = MODE_CONTROLS[plan.mode]
+        accepted = bool(est_enable and not fixed_enable and
+                        (last_accepted is None or
+                         start_cycle - last_accepted >= cfo.ACCEPT_SPACING[points]))
+        burst = BurstResult(start_cycle, plan.tag, 0, cfo.STATUS_MISSING, 0, 0, 0, plan.mode,
+                            plan.fixed_inc, accepted, plan.offset)
         if accepted:
             last_accepted = start_cycle
-            words, valid_count = cfo.head_window(valid, start, data, start_cycle, points)
-            result = cfo.estimate(words, valid_count, points)
-            status, inc = result.status, result.inc
-            peak_bin, exponent = result.k, result.exponent
+            words, burst.valid_count = cfo.head_window(valid, start, data, start_cycle, points)
+            result = cfo.estimate(words, burst.valid_count, points)
+            burst.peak_bin, burst.exponent = result.k, result.exponent
+            burst.start_status = cfo.STATUS_PENDING
+            burst.estimate_status, burst.estimate_inc = result.status, result.inc
         elif fixed_enable:
-            status, inc = cfo.STATUS_FIXED, cfo.signed(plan.fixed_inc, cfo.INC_BITS)
-        else:
-            status, inc = cfo.STATUS_MISSING, 0
-        out_inc = inc if derotate_enable and status in (cfo.STATUS_ESTIMATED,
-                                                         cfo.STATUS_FIXED) else 0
-        results.append(BurstResult(start_cycle, plan.tag, inc, status, peak_bin, exponent,
-                                   valid_count, plan.mode, plan.fixed_inc, bool(accepted),
-                                   out_inc, plan.offset))
+            burst.start_status = cfo.STATUS_FIXED
+            burst.start_inc = cfo.signed(plan.fixed_inc, cfo.INC_BITS)
+        burst.status, burst.inc = burst.start_status, burst.start_inc
+        results.append(burst)
+
+    burst_table(results, points)
 
     out = [0] * len(data)
     for number, burst in enumerate(results):
@@ -159,10 +205,80 @@ def simulate(stimulus):
         for cycle in range(burst.start_cycle, end):
             if not valid[cycle]:
                 continue
-            word = cfo.derotate_word(data[cycle], burst.out_inc, cycle - burst.start_cycle)
+            word = cfo.derotate_word(data[cycle], burst.leave_inc, cycle - burst.start_cycle)
             first = 1 if cycle == burst.start_cycle else 0
-            out[cycle] = (1 << 201) | (first << 200) | (burst.tag << 192) | word
+            out[cycle] = (1 << 201) | (first << 200) | (burst.leave_tag << 192) | word
     return results, out
+
+
+def burst_table(results, points):
+    """Complete each burst's descriptor and give the tag and increment it leaves with.
+
+    Burst n (from 0) of a run carries burst number n + 1 modulo 4. The result
+    of an accepted burst lands only while its descriptor is pending with one
+    accepted burst in flight, so a result never lands once a later start has
+    taken the descriptor. A burst takes the descriptor as it stands at its
+    read. StimulusError reports a start and a result on one descriptor whose
+    order is not certain, or a change too close to a read.
+    """
+    latency = cfo.estimator_latency(points)
+    entries = {}
+    for number, burst in enumerate(results):
+        entry = entries.setdefault((number + 1) % cfo.DESCRIPTORS, [])
+        entry.append((burst.start_cycle, burst.start_cycle + START_LATE, "start", number))
+        if burst.accepted:
+            ready = burst.start_cycle + latency
+            entry.append((ready, ready + RESULT_LATE, "result", number))
+
+    for index, events in sorted(entries.items()):
+        events.sort()
+        for first, second in zip(events, events[1:]):
+            if first[1] >= second[0]:
+                raise StimulusError(
+                    f"descriptor {index}: the {first[2]} of burst {first[3]} and the {second[2]} "
+                    f"of burst {second[3]} meet, so their order is free")
+
+        # Replay the writes, keeping the span and contents of each change
+        descriptor = Descriptor()
+        changes = []
+        for early, late, kind, number in events:
+            burst = results[number]
+            if kind == "start":
+                descriptor.tag = burst.tag
+                descriptor.status, descriptor.inc = burst.start_status, burst.start_inc
+                descriptor.source = number
+                descriptor.in_flight += 1 if burst.accepted else 0
+            else:
+                lands = descriptor.status == cfo.STATUS_PENDING and descriptor.in_flight == 1
+                descriptor.in_flight -= 1
+                if not lands:
+                    continue
+                descriptor.status, descriptor.inc = burst.estimate_status, burst.estimate_inc
+                burst.status, burst.inc = burst.estimate_status, burst.estimate_inc
+            changes.append((early, late, Descriptor(descriptor.tag, descriptor.inc,
+                                                    descriptor.status, 0, descriptor.source)))
+
+        # Read each burst's descriptor, away from every change
+        for early, _, kind, number in events:
+            if kind != "start":
+                continue
+            burst = results[number]
+            low = early + READ_EARLY - UNSTABLE
+            high = early + READ_LATE + UNSTABLE
+            held = None
+            for change_early, change_late, contents in changes:
+                if change_early <= high and change_late >= low:
+                    raise StimulusError(
+                        f"descriptor {index} changes at cycle {change_early} within {UNSTABLE} "
+                        f"cycles of the read of burst {number} (start word at {early}), "
+                        "where its tag and increment are undefined")
+                if change_late < low:
+                    held = contents
+            _, _, derotate_enable = MODE_CONTROLS[burst.mode]
+            complete = held.status in (cfo.STATUS_ESTIMATED, cfo.STATUS_FIXED)
+            burst.leave_tag = held.tag
+            burst.leave_inc = held.inc if derotate_enable and complete else 0
+            burst.leave_source = held.source
 
 
 # Runs
@@ -277,6 +393,20 @@ def regs_run(stimulus):
     stimulus.idle(4)
 
 
+def reuse_run(stimulus):
+    stimulus.idle(8)
+    for step, fourth in REUSE_GROUPS[stimulus.points]:
+        # First start, three refused ones and the fourth after the first
+        for _ in range(3):
+            stimulus.burst(step)
+        stimulus.burst(fourth - 3 * step)
+        stimulus.burst(BURST_SPACING)
+
+        # Start at the legal spacing, then a gap that keeps its descriptor until its read
+        stimulus.burst(REUSE_GAP)
+    stimulus.idle(4)
+
+
 RUNS = {
     "workload": lambda stimulus: workload_run(stimulus, 48),
     "gaps": gaps_run,
@@ -289,6 +419,7 @@ RUNS = {
     "phase_b": lambda stimulus: workload_run(stimulus, 12),
     "slip": lambda stimulus: workload_run(stimulus, 12),
     "test_modes": lambda stimulus: workload_run(stimulus, 6),
+    "reuse": reuse_run,
 }
 
 
@@ -315,7 +446,8 @@ def render(stimulus, results, out):
         burst_lines.append(
             f"{burst.start_cycle:05x} {burst.tag:02x} {burst.inc & 0x3FFFF:05x} "
             f"{burst.status:x} {burst.peak_bin:02x} {burst.exponent:x} "
-            f"{burst.valid_count:02x} {burst.mode:x} {burst.fixed_inc:05x}\n")
+            f"{burst.valid_count:02x} {burst.mode:x} {burst.fixed_inc:05x} "
+            f"{burst.leave_tag:02x} {burst.leave_inc & 0x3FFFF:05x}\n")
     return {
         "stim": "".join(stim_lines),
         "out": "".join(out_lines),
@@ -330,9 +462,14 @@ def summary(name, stimulus, results):
                          if second - first < MINIMUM_SPACING)
     counts = {status: sum(1 for burst in results if burst.status == status)
               for status in (cfo.STATUS_ESTIMATED, cfo.STATUS_MISSING, cfo.STATUS_FIXED)}
-    return (f"{name}: {len(stimulus.data)} cycles, {len(results)} bursts, "
+    dropped = sum(1 for burst in results if burst.status == cfo.STATUS_PENDING)
+    reused = sum(1 for number, burst in enumerate(results) if burst.leave_source != number)
+    text = (f"{name}: {len(stimulus.data)} cycles, {len(results)} bursts, "
             f"{counts[cfo.STATUS_ESTIMATED]} estimated, {counts[cfo.STATUS_MISSING]} missing, "
             f"{counts[cfo.STATUS_FIXED]} fixed, {spacing_errors} spacing errors")
+    if dropped or reused:
+        text += f", {dropped} results not written, {reused} bursts leave on a later descriptor"
+    return text
 
 
 def main(argv=None):

@@ -92,6 +92,7 @@ module vologda_cfo_tb;
   localparam int POLL_NONE = 0;
   localparam int POLL_ESTIMATE = 1;
   localparam int POLL_COUNTERS = 2;
+  localparam int POLL_REUSE = 3;
 
   // Ports
   logic clk_adc = 1'b0;
@@ -177,6 +178,8 @@ module vologda_cfo_tb;
   int burst_valid_count [BURSTS_MAX];
   int burst_mode [BURSTS_MAX];
   int burst_fixed_inc [BURSTS_MAX];
+  int burst_leave_tag [BURSTS_MAX];
+  int burst_leave_inc [BURSTS_MAX];
 
   // Test plan per burst
   int burst_override [BURSTS_MAX];
@@ -272,6 +275,8 @@ module vologda_cfo_tb;
   int estimate_ready_low = -(1 << 30);
   int estimate_ready_high = 1 << 30;
   int estimates_timed = 0;
+  int reuse_expected = 0;
+  int reuse_seen = 0;
 
   // Reset event times
   bit adc_released = 1'b0;
@@ -379,7 +384,7 @@ module vologda_cfo_tb;
     word = stimulus[index];
     if (word[201] !== 1'b1)
       return '0;
-    return {6'b0, 1'b1, word[200], burst_tag[burst][7:0], word[191:0]};
+    return {6'b0, 1'b1, word[200], burst_leave_tag[burst][7:0], word[191:0]};
   endfunction
 
   // Load one run's vectors
@@ -391,7 +396,7 @@ module vologda_cfo_tb;
     int listed;
     int fields;
     int length;
-    int values [9];
+    int values [11];
     int current;
     base = {cases_dir, "/", test_name};
 
@@ -472,11 +477,11 @@ module vologda_cfo_tb;
         end
         continue;
       end
-      fields = $sscanf(line, "%h %h %h %h %h %h %h %h %h", values[0], values[1], values[2], values[3],
-                       values[4], values[5], values[6], values[7], values[8]);
+      fields = $sscanf(line, "%h %h %h %h %h %h %h %h %h %h %h", values[0], values[1], values[2], values[3],
+                       values[4], values[5], values[6], values[7], values[8], values[9], values[10]);
       if (fields <= 0)
         continue;
-      if (fields != 9) begin
+      if (fields != 11) begin
         fail($sformatf("%s.bursts line %0d has %0d fields", base, listed + 2, fields));
         continue;
       end
@@ -492,6 +497,8 @@ module vologda_cfo_tb;
         burst_valid_count[listed] = values[6];
         burst_mode[listed] = values[7];
         burst_fixed_inc[listed] = values[8];
+        burst_leave_tag[listed] = values[9];
+        burst_leave_inc[listed] = values[10];
       end
       listed++;
     end
@@ -514,6 +521,9 @@ module vologda_cfo_tb;
       if (burst_tag[burst] != int'(stimulus[burst_start[burst]][199:192]))
         fail($sformatf("burst %0d: tag %02h in the burst list, %02h on the start word", burst,
                        burst_tag[burst], stimulus[burst_start[burst]][199:192]));
+      if (burst_leave_tag[burst] != int'(expected[burst_start[burst]][199:192]))
+        fail($sformatf("burst %0d: leaves with tag %02h in the burst list, %02h in %s.out", burst,
+                       burst_leave_tag[burst], expected[burst_start[burst]][199:192], test_name));
     end
   endtask
 
@@ -589,6 +599,10 @@ module vologda_cfo_tb;
       "test_modes": begin
         poll_kind = POLL_COUNTERS;
       end
+      "reuse": begin
+        poll_kind = POLL_REUSE;
+        check_reuse_plan();
+      end
       default: begin
         fail({"unknown test ", test_name});
         finish_run();
@@ -649,6 +663,29 @@ module vologda_cfo_tb;
       fail($sformatf("test %s needs at least %0d bursts, the vectors have %0d", test_name, count, burst_count));
       finish_run();
     end
+  endfunction
+
+  // Count the bursts that leave on a later burst's descriptor, and hold every start at
+  // the legal spacing after a spacing error to its own tag and estimate
+  function automatic void check_reuse_plan();
+    int clean;
+    clean = 0;
+    for (int burst = 0; burst < burst_count; burst++) begin
+      if (burst_leave_tag[burst] != burst_tag[burst])
+        reuse_expected++;
+      if (burst < 2 || burst_start[burst] - burst_start[burst - 1] < SPACING_LEGAL
+          || burst_start[burst - 1] - burst_start[burst - 2] >= SPACING_LEGAL)
+        continue;
+      clean++;
+      if (burst_status[burst] != 1 || burst_leave_tag[burst] != burst_tag[burst]
+          || burst_leave_inc[burst] != burst_inc[burst])
+        fail($sformatf("burst %0d: starts at the legal spacing after a spacing error, but the burst list has it leave with tag %02h and increment %05h, status %0d",
+                       burst, burst_leave_tag[burst], burst_leave_inc[burst], burst_status[burst]));
+    end
+    $display("%0d bursts leave on a later burst's descriptor, %0d starts at the legal spacing follow a spacing error",
+             reuse_expected, clean);
+    if (reuse_expected == 0 || clean == 0)
+      fail("the vectors reuse no descriptor before its read, or have no legal start after a spacing error");
   endfunction
 
   // Step clk_dsp in mid-burst, where the realignment must cut the burst
@@ -1121,9 +1158,17 @@ module vologda_cfo_tb;
     current_index = burst_start[chosen];
     current_mask = burst_variants[chosen];
     bursts_out++;
+    if (got[199:192] !== burst_tag[chosen][7:0])
+      reuse_seen++;
+    if (got[199:192] !== burst_leave_tag[chosen][7:0])
+      fail($sformatf("burst %0d left with tag %02h, expected %02h (its own is %02h)", chosen, got[199:192],
+                     burst_leave_tag[chosen], burst_tag[chosen]));
     if (bursts_out % 8 == 0 || verbose > 0)
       $display("burst %0d (tag %02h) left at clk_dsp cycle %0d, latency %0d, %0d bursts out", chosen,
                burst_tag[chosen], relative, latency, bursts_out);
+    if (burst_leave_tag[chosen] != burst_tag[chosen])
+      $display("burst %0d (tag %02h) left on a later burst's descriptor, with tag %02h and increment %05h", chosen,
+               burst_tag[chosen], burst_leave_tag[chosen], burst_leave_inc[chosen]);
     compare_word(got, relative);
   endfunction
 
@@ -1522,6 +1567,50 @@ module vologda_cfo_tb;
       fail("the aimed counter reads did not cover both fast domains");
   endtask
 
+  // ADC_SPACING or ADC_MISSING events up to a stimulus cycle, each counted at its earliest or latest time
+  function automatic int adc_events_at(input logic [7:0] address, input int cycle, input bit latest);
+    int count;
+    int delay;
+    count = 0;
+    for (int burst = 0; burst < burst_count; burst++) begin
+      if (address == ADDR_ADC_SPACING) begin
+        if (burst == 0 || burst_start[burst] - burst_start[burst - 1] >= SPACING_LEGAL)
+          continue;
+        delay = ADC_LATE;
+      end else begin
+        if (!estimate_missing(burst))
+          continue;
+        delay = (burst_valid_count[burst] > 0) ? ESTIMATE_LIMIT : ADC_LATE;
+      end
+      if (burst_start[burst] + (latest ? delay : 0) <= cycle)
+        count++;
+    end
+    return count;
+  endfunction
+
+  task automatic check_adc_events(input logic [7:0] address, input string name);
+    logic [31:0] data;
+    int low;
+    int high;
+    cfg_read_register(address, data);
+    if (!access_ok)
+      return;
+    low = adc_events_at(address, access_request_cycle - 4, 1'b1);
+    high = adc_events_at(address, access_ack_cycle, 1'b0);
+    if (int'(data[15:0]) < low || int'(data[15:0]) > high || data[31:16] !== '0)
+      fail($sformatf("%s read %08h at stimulus cycle %0d, expected %0d to %0d", name, data, access_ack_cycle, low, high));
+  endtask
+
+  // Poll LAST_EST and the spacing and missing counts while close starts come in
+  task automatic poll_reuse();
+    case (poll_turn % 3)
+      0: poll_estimate();
+      1: check_adc_events(ADDR_ADC_SPACING, "ADC_SPACING");
+      default: check_adc_events(ADDR_ADC_MISSING, "ADC_MISSING");
+    endcase
+    poll_turn++;
+  endtask
+
   // Poll counters and status while traffic runs
   task automatic poll_counters();
     logic [31:0] data;
@@ -1553,6 +1642,8 @@ module vologda_cfo_tb;
       if (poll_kind != POLL_NONE && due - stim_now > 60 && until_cycle - stim_now > 60) begin
         if (poll_kind == POLL_ESTIMATE)
           poll_estimate();
+        else if (poll_kind == POLL_REUSE)
+          poll_reuse();
         else
           poll_counters();
       end else
@@ -1941,6 +2032,11 @@ module vologda_cfo_tb;
         fail("estimate ready time differs between bursts");
       if (estimate_ready_low >= ESTIMATE_LIMIT)
         fail($sformatf("estimate ready after cycle %0d, limit %0d", estimate_ready_low, ESTIMATE_LIMIT));
+    end
+    if (test_name == "reuse") begin
+      $display("%0d bursts left on a later burst's descriptor, %0d expected", reuse_seen, reuse_expected);
+      if (reuse_seen != reuse_expected)
+        fail($sformatf("%0d bursts left with another burst's tag, the vectors give %0d", reuse_seen, reuse_expected));
     end
     if (test_name == "workload") begin
       samples_per_cycle = (last_valid_edge >= first_valid_edge && first_valid_edge >= 0)

@@ -206,7 +206,7 @@ def test_acceptance():
         assert accepted == [True, True, False, False, False, True], (points, accepted)
         assert statuses[3] == cfo.STATUS_FIXED and results[3].inc == -1
         assert statuses[4] == cfo.STATUS_MISSING and results[4].inc == 0
-        assert results[5].status == cfo.STATUS_ESTIMATED and results[5].out_inc == 0
+        assert results[5].status == cfo.STATUS_ESTIMATED and results[5].leave_inc == 0
 
         # Check that the short second burst cut its head window
         assert results[1].valid_count == cfo.head_words(points)
@@ -219,6 +219,65 @@ def test_acceptance():
         first = results[5].start_cycle
         assert out[first] >> 192 == (0x3 << 8) | results[5].tag
         assert out[first + 1] & ((1 << 192) - 1) == stimulus.data[first + 1]
+
+
+def test_descriptor_reuse():
+    for points in tables.POINTS_SUPPORTED:
+        stimulus = gen_cases.Stimulus(points, random.Random(12))
+        gen_cases.reuse_run(stimulus)
+        results, out = gen_cases.simulate(stimulus)
+        latency = cfo.estimator_latency(points)
+        size = 6
+        assert len(results) == size * len(gen_cases.REUSE_GROUPS[points])
+        for group in range(len(results) // size):
+            first, fourth, legal = (results[group * size + index] for index in (0, 4, 5))
+            assert first.accepted and fourth.accepted and legal.accepted, (points, group)
+            assert not any(results[group * size + index].accepted for index in (1, 2, 3))
+
+            # The fourth start takes the first burst's descriptor before its read
+            assert first.leave_tag == fourth.tag and first.leave_source == group * size + 4
+            assert first.tag != fourth.tag
+            gap = fourth.start_cycle - first.start_cycle
+            if gap < latency:
+                # Two accepted bursts in flight, so the first result is never written
+                assert first.status == cfo.STATUS_PENDING and first.inc == 0
+                assert first.estimate_inc != fourth.inc, points
+            else:
+                assert first.status == cfo.STATUS_ESTIMATED and first.inc == first.estimate_inc
+            if gap + latency + gen_cases.RESULT_LATE < gen_cases.READ_EARLY - gen_cases.UNSTABLE:
+                assert first.leave_inc == fourth.inc != 0
+            else:
+                assert first.leave_inc == 0
+
+            # The burst at the legal spacing leaves clean
+            assert legal.start_cycle - fourth.start_cycle == gen_cases.BURST_SPACING
+            assert legal.status == cfo.STATUS_ESTIMATED
+            assert (legal.leave_tag, legal.leave_inc) == (legal.tag, legal.inc) != (legal.tag, 0)
+
+            # Check that the east words carry the descriptor's tag and increment
+            word = stimulus.data[first.start_cycle + 1]
+            expected = cfo.derotate_word(word, first.leave_inc, 1)
+            assert out[first.start_cycle + 1] == (1 << 201) | (first.leave_tag << 192) | expected
+
+        # Three refused and one accepted spacing error in each group
+        statuses = [burst.status for burst in results]
+        assert statuses.count(cfo.STATUS_MISSING) == 3 * len(results) // size
+        starts = [burst.start_cycle for burst in results]
+        errors = sum(1 for a, b in zip(starts, starts[1:]) if b - a < gen_cases.MINIMUM_SPACING)
+        assert errors == 4 * len(results) // size
+
+    # A fourth start that meets the first result, and one that changes a descriptor at its read
+    for fourth in (cfo.estimator_latency(64) - 2, 370):
+        stimulus = gen_cases.Stimulus(64, random.Random(3))
+        for _ in range(3):
+            stimulus.burst(8)
+        stimulus.burst(fourth - 24)
+        stimulus.burst(600)
+        try:
+            gen_cases.simulate(stimulus)
+        except gen_cases.StimulusError:
+            continue
+        raise AssertionError(f"a fourth start at {fourth} cycles was not refused")
 
 
 def test_vectors_current():
