@@ -47,12 +47,74 @@ switch $::env(HANDOFF_STEP) {
     }
     read_spef $::env(HANDOFF_SPEF)
 
+    # Note the file and line of every exception that the mode runs
+    # write_sdc drops the comments that give the reasons, so they are added again from these lines.
+    set ::handoff_sources {}
+    foreach command {set_false_path set_multicycle_path set_max_delay set_min_delay set_case_analysis set_disable_timing set_clock_groups} {
+      rename ::$command {}
+      proc ::$command args [string map [list COMMAND $command] {
+        set frame [info frame -1]
+        if {[dict exists $frame file]} {
+          lappend ::handoff_sources [file normalize [dict get $frame file]]:[dict get $frame line]
+        }
+        uplevel 1 [list ::sta::COMMAND {*}$args]
+      }]
+    }
+
     # Write the mode's constraints as read
     set ::SIGNOFF_MODE $::env(HANDOFF_MODE)
     set ::clock_tree_built 1
     source $::env(HANDOFF_SDC)
     write_sdc -digits 4 $::env(HANDOFF_OUT)
-    puts "handoff: wrote $::env(HANDOFF_OUT)"
+    set stream [open $::env(HANDOFF_SOURCES) w]
+    puts $stream [join [lsort -unique $::handoff_sources] \n]
+    close $stream
+    puts "handoff: wrote $::env(HANDOFF_OUT), [llength [lsort -unique $::handoff_sources]] exceptions"
+  }
+
+  ports {
+    # Time the block at one corner with its own constraints, drivers included
+    foreach lib $::env(HANDOFF_LIBS) {
+      read_liberty $lib
+    }
+    read_spef $::env(HANDOFF_SPEF)
+    set ::SIGNOFF_MODE func
+    set ::clock_tree_built 1
+    source $::env(HANDOFF_SDC)
+    read_spef $::env(HANDOFF_SPEF)
+
+    # Note the early and late arrival at each budget's reference register
+    set figures {}
+    foreach clock {clk_adc clk_dsp clk_cfg} {
+      set reference [lindex [at_mean_arrival $clock] end]
+      with_output_to_variable text { report_arrival -digits 3 $reference }
+      if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no arrival of $clock at [get_full_name $reference]"
+      }
+      dict set figures arrival $clock [list $early $late]
+      puts "handoff: $clock reaches [get_full_name $reference] at $early to $late ps"
+    }
+
+    # Find the worst setup and hold slack of each port group
+    foreach {group side ports} {
+      adc_in -from {adc_*}
+      cfg_in -from {cfg_req cfg_write cfg_addr* cfg_wdata*}
+      dsp_out -to {dsp_*}
+      cfg_out -to {cfg_ack cfg_rdata*}
+    } {
+      foreach {check delay} {setup max hold min} {
+        set slacks [lmap path [find_timing_paths -path_delay $delay $side [get_ports $ports]] { get_property $path slack }]
+        if {![llength $slacks]} {
+          error "no $check path $side $ports"
+        }
+        dict set figures slack $group $check [tcl::mathfunc::min {*}$slacks]
+      }
+      dict set figures ports $group [list $side $ports]
+      puts "handoff: $group setup [format %.2f [dict get $figures slack $group setup]] ps, hold [format %.2f [dict get $figures slack $group hold]] ps"
+    }
+    set stream [open $::env(HANDOFF_OUT) w]
+    puts $stream $figures
+    close $stream
   }
 
   check {

@@ -49,6 +49,7 @@ Records
 * Nets named like their buffers: `2026-12-22_net_names.rst`_
 * Routed layout and its slack sign-off: `2026-12-22_route_r9.rst`_
 * Instance count against the plan, three attempts: `2026-12-22_instance_count.rst`_
+* Timing models against the block's own timing: `2026-12-22_timing_models.rst`_
 
 .. _2026-12-22_first_synthesis.rst: 2026-12-22_first_synthesis.rst
 .. _2026-12-22_first_placement.rst: 2026-12-22_first_placement.rst
@@ -63,6 +64,7 @@ Records
 .. _2026-12-22_net_names.rst: 2026-12-22_net_names.rst
 .. _2026-12-22_route_r9.rst: 2026-12-22_route_r9.rst
 .. _2026-12-22_instance_count.rst: 2026-12-22_instance_count.rst
+.. _2026-12-22_timing_models.rst: 2026-12-22_timing_models.rst
 
 The pictures ``placement.png`` (the placed design of the row "Slices 2-1,
 1-2, 2-1") and ``layout.png`` (the routed design of r9, rebuilt by ``make
