@@ -13,6 +13,7 @@ module fakeregfile_64x64 (
 );
 
   logic [63:0] mem [64];
+  logic        ports_settled = 1'b0;
 
   // Write the masked bits
   always_ff @(posedge wclk) begin
@@ -24,6 +25,16 @@ module fakeregfile_64x64 (
   always_ff @(posedge rclk) begin
     if (ren_in)
       rdata_out <= mem[raddr_in];
+  end
+
+  // Stop on a read of the word being written
+  // Both ports share one clock in this design. The check starts at the first edge with
+  // both ports idle, because the enables hold power-up values until the reset reaches them.
+  always_ff @(posedge rclk) begin
+    if (!ren_in && !wen_in)
+      ports_settled <= 1'b1;
+    if (ports_settled && ren_in && wen_in && raddr_in == waddr_in)
+      $error("read and write of word %0d in the same cycle", raddr_in);
   end
 
 endmodule
