@@ -37,3 +37,23 @@ equiv: $(EQUIV_NETLIST)
 # An AND2 of the derotator's datapath becomes an OR2, and only a difference found (exit 1) passes.
 equiv-bad: $(EQUIV_NETLIST)
 	$(EQUIV_RUN) --netlist $(EQUIV_NETLIST) --work $(EQUIV_BUILD)/bad --mutate '$(EQUIV_BAD_PREFIX)'
+
+# Unit equivalence of refinement mutants with the RTL
+# Each mutant is patched into a copy by tests/mutants/refine_NUMBER.patch and synthesized alone.
+EQUIV_REFINE_MUTANTS ?= 94 103
+EQUIV_REFINE_MODE    ?= reset
+EQUIV_REFINE_WALL    ?= 300
+EQUIV_REFINE_THREADS ?= 4
+equiv_refine = $(EQUIV_PYTHON) $(equiv_dir)/equiv_refine.py --points $(or $(EQUIV_POINTS),64) \
+  --threads $(EQUIV_REFINE_THREADS) --wall $(EQUIV_REFINE_WALL) $(equiv_exes)
+
+.PHONY: equiv-refine equiv-refine-bad
+
+equiv-refine:
+	status=0; for mutant in $(EQUIV_REFINE_MUTANTS); do \
+	  $(equiv_refine) --mutant $$mutant --mode $(EQUIV_REFINE_MODE) --work $(EQUIV_BUILD)/refine/$$mutant || status=1; \
+	done; exit $$status
+
+# Pass only when mutant 105, which changes ram_read_enable_b, is found to differ
+equiv-refine-bad:
+	$(equiv_refine) --mutant 105 --expect-difference --work $(EQUIV_BUILD)/refine/bad

@@ -27,7 +27,7 @@ LAYOUT_VERSION := $(shell $(LAYOUT_EXE) -version 2>/dev/null)
 # Check that every tool that the flow and the checks call is installed
 .PHONY: tools-check
 tools-check:
-	@for tool in $(SYNTH_EXE) $(LAYOUT_EXE) $(SIM_EXE) $(EQUIV_EXE) openroad yosys verilator signoff; do \
+	@for tool in $(SYNTH_EXE) $(LAYOUT_EXE) $(SIM_EXE) $(EQUIV_EXE) openroad yosys verilator sby yices-smt2 signoff; do \
 	  command -v $$tool >/dev/null || { echo "tools-check: $$tool is not installed"; exit 1; }; \
 	  echo "tools-check: $$tool found"; \
 	done
