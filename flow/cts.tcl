@@ -143,6 +143,69 @@ foreach entry $::macro_clock_pins {
     $inst_name $pin_name $arrival $mean [expr {$mean - $arrival}]]
 }
 
+# Move a pin to another net, lifting the cell's dont_touch for the edit alone
+proc reconnect {iterm net} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $kept
+}
+
+# Hang each controller's clock gate on the pin buffer's net
+# The tree builder puts a leaf buffer between the pin buffer and the gate, because the
+# gate shares its net with the controller's own flops, and the gate waits 16 to 18 ps at
+# SS for it. The flops keep the leaf buffer and the delay chain behind it.
+set controller_muxes {}
+foreach mux [clock_muxes] {
+  set gate [[[$mux findITerm A1] getNet] getFirstOutput]
+  if {$gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+    continue
+  }
+  lappend controller_muxes $mux
+  set gate_clock [[$gate getInst] findITerm CLK]
+  set leaf [[$gate_clock getNet] getFirstOutput]
+  if {$leaf eq "NULL" || ![regexp {^BUF} [[[$leaf getInst] getMaster] getName]]} {
+    continue
+  }
+  set trunk [[[$leaf getInst] findITerm A] getNet]
+  reconnect $gate_clock $trunk
+  puts "cts: [[$gate getInst] getName] moved from [[$leaf getInst] getName] to [$trunk getName]"
+}
+
+# Drive each controller's tree root from a buffer beside its mux
+# The tree builder can hang a deep gated branch (the estimator's gate on clk_adc) on the
+# mux output itself. The AO22 then drives that wire, 60 um at 66 ps of slew on clk_adc.
+set root_buffer [$db findMaster BUFx16f_ASAP7_75t_SL]
+foreach mux $controller_muxes {
+  set root [[$mux getFirstOutput] getNet]
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set unit [lindex [split [$mux getName] .] 0]
+  set buffer [odb::dbInst_create $block $root_buffer ${unit}_root_buffer]
+  set tree [odb::dbNet_create $block ${unit}_tree]
+  $tree setSigType CLOCK
+  foreach iterm $loads {
+    reconnect $iterm $tree
+  }
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $tree
+  $buffer setLocation {*}[$mux getLocation]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  puts "cts: ${unit}_root_buffer drives [llength $loads] loads of [$root getName]"
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Read the constraints again with the tree in place
 # Port budgets count from the mean clock arrival, which exists only once the tree is built.
 set ::clock_tree_built 1
