@@ -74,7 +74,7 @@ port-slack-bad:
 	! $(PYTHON) scripts/port_slack.py build/bad/no_timing
 
 # Own checks must fail on a bad input
-checks-bad: xcheck-bad pulses-bad check-floorplan-bad macro-libs-bad equiv-bad place-checks-bad cell-models-bad scan-shift-bad measure-bad power-sources-bad refine-mutants-bad port-slack-bad bench-bad
+checks-bad: xcheck-bad pulses-bad check-floorplan-bad macro-libs-bad equiv-bad place-checks-bad cell-models-bad scan-shift-bad measure-bad power-sources-bad refine-mutants-bad port-slack-bad bench-bad buffer-classes-bad
 
 macro-libs-bad:
 	mkdir -p build/bad
@@ -128,6 +128,7 @@ signoff: macro-libs final
 	$(MAKE) --no-print-directory pulses PULSES_NETLIST=$(abspath $(SCAN_NETLIST)) CELL_MODELS='$(ROUTED_CELLS)' || status=1; \
 	$(MAKE) --no-print-directory measure MEASURE_DEF=$(FLOW_BUILD)/6_final.def || status=1; \
 	$(MAKE) --no-print-directory port-slack || status=1; \
+	$(MAKE) --no-print-directory buffer-classes || status=1; \
 	$(MAKE) --no-print-directory refine-mutants || status=1; \
 	$(MAKE) --no-print-directory handoff handoff-bad || status=1; \
 	rm -f $(SCAN_NETLIST); \

@@ -285,8 +285,9 @@ shipped Verilog models have the wrong ports, so the project keeps its own in
 ``macros/``. A write takes effect at the rising ``wclk`` while ``wen_in`` is 1
 as mem = (mem and not wmask) or (wdata and wmask), and a read updates
 ``rdata_out`` at the rising ``rclk`` while ``ren_in`` is 1 and holds it
-otherwise. Their Liberty files carry placeholder power, which sign-off removes
-(see Power).
+otherwise. The bin macro's model stops a simulation with an error when one
+clock edge reads and writes the same word. Their Liberty files carry
+placeholder power, which sign-off removes (see Power).
 
 Pipeline and budgets
 --------------------
@@ -551,10 +552,11 @@ estimate:
      - the requirements
 
 ``make measure`` prints the routed count beside the planned 64,000 and fails
-when it lies more than 5% away. The locked ``cells`` figure of the limits
-(104,000) is a ceiling on the synthesized netlist against runaway growth, set at
-twice the estimate because synthesis settings alone move the count by half. It
-is not the planned size. runs/2026-12-22_instance_count.rst records three
+when it lies more than 5% away. The limits' ``cells`` figure (104,000) was set
+at twice the estimate, because synthesis settings alone move the count by
+half. Sign-off's size check takes it as its planned count and passes a
+synthesized netlist of up to 1.5 times that, so it guards only against runaway
+growth, and it is not the planned size. runs/2026-12-22_instance_count.rst records three
 attempts to bring the routed count nearer the estimate and what limits it.
 
 The core is sized at 54% utilization from the cell area after scan
@@ -886,30 +888,35 @@ macros on the estimator's gated branch of clk_adc.
      - clk_dsp
    * - Pin, its wire and the controller (gate and mux)
      - 90 ps
-     - 97 to 114 ps
-     - 78 to 93 ps
+     - 70 to 84 ps
+     - 66 to 80 ps
    * - Tree from the controller to the registers
      - 250 ps
-     - 163 to 194 ps
-     - 118 to 136 ps
+     - 177 to 203 ps
+     - 119 to 138 ps
    * - Insertion delay from the pin (limit 350 ps)
      - 340 ps
-     - 321.4 ps
-     - 251.4 ps
+     - 299.9 ps
+     - 238.6 ps
    * - Register skew within the domain (limit)
      - 80 ps
-     - 30.8 ps
+     - 32.0 ps
      - 42.4 ps
 
 The AO22 mux alone is about 50 ps, so the controller part is met only with
-SLVT cells and the strongest clock gate. The clk_adc controller still takes up
-to 24 ps more than its share, which the tree makes up within the insertion
-limit. The controller and tree figures come from the routed design of
-c6e4ea2 (Vologda-CFO runs, record of the routed layout), the insertion delay
-and skew from ``make measure`` on its clock-tree layout, at SS and FF with the
-derates off. The macro clock pins are left out of the skew, because they are
-clocked early on purpose (section Macro hold); sign-off's own skew over the
-registers at the ports read 54 ps. SLVT cells are 8.15% of the routed design.
+SLVT cells and the strongest clock gate. The flow also hangs each
+controller's gate on the pin buffer's net, ahead of the buffers that clock the
+controller's own flip-flops, and drives each tree from a buffer beside its
+mux, so that the mux never drives a long branch. Before that, the tree builder
+hung the estimator's gate straight on the clk_adc mux, which then drove 61 um
+of wire, and the clk_adc controller took 97 to 114 ps. The controller and tree
+figures come from the clock-controller run c4 (runs/2026-12-22_worst_paths.rst),
+whose layout the release rebuilds unchanged. The insertion delay and skew come
+from ``make measure`` on the clock-tree layout, at SS and FF with the derates
+off. The macro clock pins are left out of the skew, because they are clocked
+early on purpose (section Macro hold). Sign-off's own skew among the port
+registers at SS is 15 ps on clk_adc and 3 ps on clk_dsp, against its bar of
+40 ps.
 
 Macro hold
 ~~~~~~~~~~
@@ -957,11 +964,12 @@ no register-file flip-flop sees a runt or an extra pulse. The full tester
 protocol is in the Vologda-CFO interface, section Tester protocol.
 
 Three checks cover the test modes. The capture-pulse check (``make pulses``)
-watches clk_cfg beside the fast clocks. It runs on the RTL now and will run on
-the routed netlist in zero delay. The testbench's test_modes run gives one
+watches clk_cfg beside the fast clocks. It runs on the RTL in CI, and
+``make signoff`` runs it again on the routed netlist in zero delay. The testbench's test_modes run gives one
 capture and one shift under the tester protocol and checks their effects at
 the register port. The scan shift check (``make scan-shift``) shifts a
-sequence through every chain of the placed netlist.
+sequence through every chain of the placed netlist in CI and of the routed
+netlist in ``make signoff``.
 
 Verification
 ------------
@@ -1035,6 +1043,10 @@ prints the figures that the limits judge. You run each check below with
    * - ``power-estimate``
      - no
      - Static drop estimate on the placed design (see Power)
+   * - ``refine-mutants``
+     - no
+     - Proof that mutants 94 and 103 of the refinement change no output of
+       ``cfo_refine`` (``make signoff`` runs it)
    * - ``checks-bad``
      - yes
      - Each of the project's own checks fails on a bad input
@@ -1042,41 +1054,14 @@ prints the figures that the limits judge. You run each check below with
 Open items of the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's mutant check at commit 4ae4c2d caught 30 of 30 mutants in all
-modules and 16 of 20 in the control logic, which passes its bars
-(runs/2026-12-22_mutants.rst). The four survivors are known weaknesses of the
-testbench. No run shows them at the ports, and the testbench was not changed
-to hide them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 40 52
-
-   * - Mutant
-     - Change
-     - Why no run shows it
-   * - 94
-     - ``cfo_refine.sv`` line 139, ``b_re`` loads every cycle
-     - It reloads the same bins, which stay unchanged from step 4 of the
-       refinement to their use at steps 6 and 8.
-   * - 103
-     - ``cfo_refine.sv`` line 203, ``denominator_zero`` loads every cycle
-     - den is set at steps 11 and 12 and read at step 26, so every reload gives
-       the same value.
-   * - 105
-     - ``cfo_refine.sv`` line 100, bin RAM B read while the refinement is idle
-     - Only the RAM's pins change between a reset and the first refinement,
-       and each word used is read again in steps 0 to 2.
-   * - 106
-     - ``cfo_status_crossing.sv`` line 120, the snapshot follows the counter
-       until clk_cfg takes it
-     - The snapshot then lags the counter by one clk_cfg cycle, which is still
-       a value held between the request and the acknowledge. A zero-delay
-       simulation cannot see a multi-bit value change while it is sampled.
-
-Mutant 106 stands for a sampling hazard, which only a check of the crossing's
-structure can judge (sign-off's crossings check, qualified scheme). That check
-has not been run yet.
+Sign-off's mutant check catches 30 of 30 mutants in all modules and
+MUTANT_CONTROL of 20 in the control logic (runs/2026-12-22_mutants.rst). Mutants
+94 and 103 survive. Each loads a refinement register (``b_re`` or
+``denominator_zero``) in every cycle instead of at its step, and
+``make refine-mutants`` proves that neither changes an output of
+``cfo_refine``, so no test can catch them. Mutant 105, which read bin macro B
+while the refinement was idle, is caught by the bin macro model's check of a
+read that meets a write.
 
 Changes since the plan review
 -----------------------------

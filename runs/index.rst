@@ -30,6 +30,7 @@ r4: scan_clk driver per mux   working  GDS                 +14.8    0        -64
 r7: shift repair at GRT       working  GDS                 +25.3    0        -45 sh.   0         0    9,711 um2
 r8: nets named apart          working  GDS                 +25.3    0        +9.4      0         0    9,711 um2
 r9: clean build of r8         c6e4ea2  GDS                 +25.3    0        +9.4      0         0    9,711 um2
+c4: controller, setup margin  working  GDS                 +40.8    0        +10 sh.   0         0    9,747 um2
 ============================  =======  ==================  =======  =======  ========  ========  ===  =========
 
 Records
@@ -49,6 +50,7 @@ Records
 * Nets named like their buffers: `2026-12-22_net_names.rst`_
 * Routed layout and its slack sign-off: `2026-12-22_route_r9.rst`_
 * Instance count against the plan, three attempts: `2026-12-22_instance_count.rst`_
+* Worst paths, buffer classes and the clk_adc controller: `2026-12-22_worst_paths.rst`_
 * Timing models against the block's own timing: `2026-12-22_timing_models.rst`_
 
 .. _2026-12-22_first_synthesis.rst: 2026-12-22_first_synthesis.rst
@@ -64,6 +66,7 @@ Records
 .. _2026-12-22_net_names.rst: 2026-12-22_net_names.rst
 .. _2026-12-22_route_r9.rst: 2026-12-22_route_r9.rst
 .. _2026-12-22_instance_count.rst: 2026-12-22_instance_count.rst
+.. _2026-12-22_worst_paths.rst: 2026-12-22_worst_paths.rst
 .. _2026-12-22_timing_models.rst: 2026-12-22_timing_models.rst
 
 The pictures ``placement.png`` (the placed design of the row "Slices 2-1,

@@ -16,7 +16,8 @@ checks_lefs = $(addprefix $(CHECKS_PLATFORM)/lef/,asap7_tech_1x_201209.lef \
   fakeregfile_128x64.lef fakeregfile_64x64.lef)
 checks_macro_models = $(CHECKS_ROOT)/macros/fakeregfile_128x64.sv $(CHECKS_ROOT)/macros/fakeregfile_64x64.sv
 
-.PHONY: cell-models cell-models-bad scan-shift scan-shift-bad measure measure-bad measure-bad-clock
+.PHONY: cell-models cell-models-bad scan-shift scan-shift-bad measure measure-bad measure-bad-clock \
+  buffer-classes buffer-classes-bad
 
 # Netlist of the placed layout
 # OpenROAD reads the flow's DEF, since it can't read the layout tool's database.
@@ -114,3 +115,19 @@ measure-bad-clock: $(MEASURE_CTS_DEF)
 	$(MEASURE_RUN) --only clock --cts-def $(MEASURE_CTS_DEF) --skew-max 1 \
 	  --out $(MEASURE_BUILD)/bad/skew > $(MEASURE_BUILD)/bad/skew.log; status=$$?; cat $(MEASURE_BUILD)/bad/skew.log; test $$status -ne 0
 	grep -q '^measure: clock_skew_adc = .*: FAIL$$' $(MEASURE_BUILD)/bad/skew.log
+
+# Hold, repair and tie cells of the routed netlist by class
+BUFFER_NETLIST ?= $(FLOW_BUILD)/6_final.v
+BUFFER_BUILD   ?= build/buffer_classes
+buffer_classes = $(CHECKS_PYTHON) $(CHECKS_DIR)/buffer_classes.py $(addprefix --lef ,$(checks_lefs))
+# It reads the netlist as it stands and never rebuilds the layout.
+buffer-classes:
+	$(buffer_classes) --netlist $(BUFFER_NETLIST) --out $(BUFFER_BUILD)/counts.json
+
+# See the count fail on a missing netlist and on one cut short
+buffer-classes-bad:
+	mkdir -p $(BUFFER_BUILD)/bad
+	! $(buffer_classes) --netlist $(BUFFER_BUILD)/bad/missing.v
+	printf 'module vologda_cfo (a);\n input a;\n BUFx2_ASAP7_75t_R hold1 (.A(a),\n' > $(BUFFER_BUILD)/bad/cut.v
+	! $(buffer_classes) --netlist $(BUFFER_BUILD)/bad/cut.v
+	@echo "buffer_classes: every bad input failed, as it must"
