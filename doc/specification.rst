@@ -1055,7 +1055,7 @@ Open items of the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's mutant check catches 30 of 30 mutants in all modules and
-MUTANT_CONTROL of 20 in the control logic (runs/2026-12-22_mutants.rst). Mutants
+18 of 20 in the control logic (runs/2026-12-22_mutants.rst). Mutants
 94 and 103 survive. Each loads a refinement register (``b_re`` or
 ``denominator_zero``) in every cycle instead of at its step, and
 ``make refine-mutants`` proves that neither changes an output of
