@@ -15,9 +15,13 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts.tcl
 export MACRO_CLOCK_OFFSET     = 30
 # Sign-off read input hold at FF about 7 ps worse than the routed flow.
 export HOLD_SLACK_MARGIN      = 12
-# Repair setup with 20 ps to spare, because a rerun of repair and routing moves single
-# paths by up to 30 ps at SS and the flow's last report reads 5 to 10 ps short of sign-off.
-export SETUP_SLACK_MARGIN     = 20
+export SETUP_SLACK_MARGIN     = 0
+# Repair setup after the clock tree with 20 ps to spare, because a rerun of repair and
+# routing moves single paths by up to 30 ps at SS and the flow's last report reads 5 to
+# 10 ps short of sign-off. The clock-tree and global-route hooks set SETUP_SLACK_MARGIN
+# from it, since the floorplan's own repair reads that variable too and would then size
+# the core on upsized cells.
+export ROUTE_SETUP_MARGIN     = 20
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route.tcl

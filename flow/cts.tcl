@@ -223,6 +223,7 @@ foreach mux [clock_muxes] {
 }
 
 # Repair slew, setup and hold on the built tree
+set ::env(SETUP_SLACK_MARGIN) $::env(ROUTE_SETUP_MARGIN)
 repair_design_helper
 repair_timing_helper
 set shift_parasitics -placement
