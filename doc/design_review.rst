@@ -111,8 +111,9 @@ a layout or power run.
      - ``make macro-libs`` (``scripts/macro_liberty.py``), which writes the
        copies and fails on a file without power groups. The drop estimate
        (``make power-estimate``) reads the copies and adds the estimates alone.
-       Sign-off power check on the routed design, which read 24.7 mW of macro
-       power (runs/excerpts/signoff_whole.txt).
+       Sign-off power check on the routed design of release 1.0, which read
+       24.7 mW of macro power, the 24.5 mW of estimates and the switching of
+       the nets that the macros drive (runs/2026-12-22_release.rst).
    * - R7
      - At about 4 W/mm2, more in the band of delay-line macros, one feed point
        per bump on a 40 um pitch read about 4% static drop against 3%.
@@ -125,8 +126,8 @@ a layout or power run.
        0.93% on VDD and 1.26% on VSS, estimates
        (runs/2026-12-22_power_m9_pitch.rst).
        ``make place-checks`` (both supplies connected). Sign-off power and ir
-       checks on the routed design, 1.21% of static drop
-       (runs/excerpts/signoff_whole.txt). The feed model is stated in the
+       checks on the routed design of release 1.0, 1.02% of static drop on
+       VDD and 1.24% on VSS (runs/2026-12-22_release.rst). The feed model is stated in the
        Vologda-CFO integration notes, section Power.
    * - R8
      - The 350 ps insertion cap did not close. At SS the pin wire (30 ps), an
@@ -137,10 +138,12 @@ a layout or power run.
        tree. SLVT clock buffers and controller cells, the strongest clock
        gate, trunk on M7.
      - ``make measure``, insertion delay and skew at SS and FF on the
-       clock-tree layout: 321.4 ps on clk_adc and 251.4 ps on clk_dsp, with
-       register skew of 30.8 ps and 42.4 ps (runs/excerpts/measure_routed.txt).
-       The clk_adc controller takes 97 to 114 ps against its 90 ps share
-       (runs/2026-12-22_route_r9.rst).
+       clock-tree layout of release 1.0: 299.9 ps on clk_adc and 238.6 ps on
+       clk_dsp, with register skew of 32.0 ps and 42.4 ps
+       (runs/2026-12-22_release.rst). The controllers take 70 to 84 ps on
+       clk_adc and 66 to 80 ps on clk_dsp against their 90 ps share, after the
+       fix of runs/2026-12-22_worst_paths.rst (97 to 114 ps on clk_adc
+       before).
    * - R9
      - Sized from the synthesized area, the core reached 58 to 61% at
        placement, because scan flip-flops are swapped in after the
@@ -156,9 +159,9 @@ a layout or power run.
        placement, 54.9% at global placement
        (runs/2026-12-22_first_placement.rst). ``make check-floorplan`` in CI
        and ``make measure`` (utilization at global placement, instance
-       count). ``make early`` (taps on every row). The routed design holds
-       63,907 instances (runs/excerpts/measure_routed.txt), above the plan,
-       and stands in signoff/pending.
+       count). ``make early`` (taps on every row). The routed design of release
+       1.0 holds 64,189 instances, within 5% of the planned 64,000 that the
+       first synthesis set (runs/2026-12-22_release.rst).
    * - D1
      - The plan's fix for R9 clocks the macro clock pins later than the
        flip-flops that launch their inputs, which makes hold harder. A macro

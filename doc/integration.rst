@@ -4,55 +4,100 @@ Vologda-CFO integration notes
 Vologda-CFO is delivered as one hard block, ``vologda_cfo``, in ASAP7. The line
 terminal's DSP places four of them, one per upstream wavelength. Each takes
 bursts on its west edge on clk_adc, derotates them and sends them out of its
-east edge on clk_dsp a fixed number of cycles later, with a register port and
-the test pins on its south edge. The outline is a rectangle of about 2:1, and
-the first placement gave a die of 216.11 by 112.32 um
-(runs/2026-12-22_first_placement.rst). The Vologda-CFO specification, section
-Size, derives the core. The block routes signals on M1 to M7 and its power
-mesh on M7 to M9, so keep chip-level wiring off its area.
+east edge on clk_dsp 390 clk_dsp cycles later, with a register port and the
+test pins on its south edge.
 
-The block is not signed off yet. The figures below that are not limits are
-estimates, results of RTL simulation, or not measured yet, as marked.
+The block is signed off: a whole sign-off run on the routed design of release
+1.0 gave SIGNOFF PASS with nothing pending, and the project's own checks on
+the routed netlist passed (runs/2026-12-22_release.rst). The figures in these
+notes come from that run unless another run is named. Figures that rest on the
+register-file macros' single typical timing view or on their estimated power
+are marked as estimates.
+
+Outline and layers
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Die
+     - 216.108 by 112.320 um (24,273 um2), origin at the lower left
+   * - Signal routing inside the block
+     - M1 to M7
+   * - Power
+     - VDD and VSS straps on M7 to M9, pins on M9
+   * - West pins (``adc_*``, ``clk_adc``, ``rst_adc_n``)
+     - M4, ordered by symbol lane from north to south, X and Y of a lane
+       together, with ``clk_adc`` in the middle of the edge
+   * - East pins (``dsp_*``, ``clk_dsp``, ``rst_dsp_n``)
+     - M4, in the same lane order, with ``clk_dsp`` in the middle of the edge
+   * - South pins (``cfg_*``, ``clk_cfg``, ``rst_cfg_n``, test and scan pins)
+     - M5, between 5.0 and 68.7 um from the west edge
+
+The abstract blocks M1 to M9 over the whole block, so route chip-level signals
+around it or above M9, and reach the pins from outside the outline on their
+own layer. Feed the supply from above, on the M9 straps (see Power).
 
 Ports and budgets
 -----------------
 
 The ports, their format and their behaviour are specified in the Vologda-CFO
-interface. The timing budgets at the block pins are these.
+interface. The timing budgets at the block pins are these, with the driver
+BUFx2_ASAP7_75t_R and a load of 4 fF on every port. Each budget counts from the
+mean clock arrival at the block's own port registers, so balance the chip's
+clock tree so that the chip's launching and capturing registers see the clock
+when the block's port registers do. The timing models give that arrival as the
+clock pin's insertion delay.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 26 48
+   :widths: 16 10 22 26 26
 
    * - Ports
      - Edge
      - Budget
-     - Conditions
+     - Worst setup slack at SS
+     - Worst hold slack at SS, FF
    * - ``adc_*``
      - west
-     - input delay 360 ps
-     - Against clk_adc. Driver BUFx2_ASAP7_75t_R, load 4 fF.
+     - input delay 360 ps against clk_adc
+     - +111.8 ps
+     - +55.1 ps, +20.6 ps
    * - ``dsp_*``
      - east
-     - output delay 400 ps
-     - Against clk_dsp. Same driver and load.
-   * - ``cfg_*``
+     - output delay 400 ps against clk_dsp
+     - +145.4 ps
+     - +123.6 ps, +56.7 ps
+   * - ``cfg_*`` inputs
      - south
-     - 4.5 ns in and out
-     - Against clk_cfg. Same driver and load.
-   * - ``scan_*``, ``test_*``
+     - input delay 4.5 ns against clk_cfg
+     - +4,721 ps
+     - +182.3 ps, +80.7 ps
+   * - ``cfg_*`` outputs
      - south
-     - shift at 100 MHz
-     - Against scan_clk in shift mode
+     - output delay 4.5 ns against clk_cfg
+     - +5,272 ps
+     - +135.7 ps, +61.1 ps
+   * - ``scan_in``, ``scan_out``
+     - south
+     - 4.5 ns each way against scan_clk, shift mode only
+     -
+     -
 
-The port budgets are counted from the mean clock arrival at the block's port
-registers. Balance the chip's clock tree so that its own launching and
-capturing registers see the clock when the block's registers do, using the
-insertion delay that the block's timing model reports.
+The port slacks are the worst of func and capture, read from the sign-off
+run's timing tables by ``make port-slack``. The resets and ``test_capture``
+are timed by a bound of one period of the clock that takes them, and
+``test_mode`` and ``scan_en`` are static in every mode.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 20 20 32
+   :widths: 14 14 18 18 36
 
    * - Clock
      - Frequency
@@ -80,50 +125,60 @@ insertion delay that the block's timing model reports.
      - 8 ps
      - tester, shift mode only
 
-clk_adc and clk_dsp must share a reference, because the read side counts freely
-after it aligns. Their phase may be anything and may differ between the four
-instances. A slow drift between them is caught as a slip and realigned, at the
-cost of a burst, and the latency after a slip can differ from that of normal
-operation (Vologda-CFO interface, section Slips).
+clk_adc and clk_dsp must come from one reference, because the read side counts
+freely after it aligns to the write pointer. Their phase is unknown, may be
+anything and may differ between the four instances. The block treats the two
+as asynchronous: every path between them is a crossing with a bound of one
+period, and none is captured at speed. A slow drift between them is caught as
+a slip and realigned, at the cost of the burst that is leaving, and the
+latency after a forward slip was 389 cycles in the testbench's slip run
+(Vologda-CFO interface, section Slips). clk_cfg is asynchronous to both.
+
+Sign-off applies a derate of 5% for on-chip variation (0.95 early, 1.05 late)
+and 10% on the register-file macros, whose only timing view is typical. The
+insertion delay from the clock pin, controller included, is 299.9 ps on
+clk_adc and 238.6 ps on clk_dsp at SS, within the specification's 350 ps, and
+the skew among the registers of each fast domain is at most 32.0 ps and
+42.4 ps (``make measure``).
+
+Resets
+------
 
 The three resets are asynchronous, active low, and may be asserted in any
-order and combination. The block synchronizes each release itself. For a few
-cycles after rst_adc_n is released the block still drops the west words, so
-begin the first burst after that. After a fast reset the domain's controls
-are back at their defaults until clk_cfg reloads them, so if a burst needs
-other controls, start it after the reload. The Vologda-CFO interface, section
-Resets, gives both times.
-
-The block's throughput and its west-to-east latency, as the Vologda-CFO
-interface, section Latency, defines it, are held to these limits.
+order and combination. The block synchronizes each release in its own domain,
+and no port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 14 43 43
 
-   * - Figure
-     - Limit
-     - Result
-   * - Samples per cycle, workload run
-     - at least 16
-     - 16
-   * - Latency, maximum over the workload run (clk_dsp cycles)
-     - at most 392
-     - 390
-   * - Latency spread over the workload run (clk_dsp cycles)
-     - at most 1
-     - 0
-   * - Insertion delay, clk_adc and clk_dsp
-     - under 350 ps
-     - not measured yet
+   * - Reset
+     - While it is asserted
+     - After its release
+   * - ``rst_adc_n``
+     - West words are dropped and every word in the delay line is lost. The
+       east side stops sending within a few cycles. The register port and
+       clk_dsp side go on.
+     - The 10th clk_adc edge after the release takes the first west word.
+       Words are written invalid until a start word arrives, so start the
+       first burst from that edge on.
+   * - ``rst_dsp_n``
+     - ``dsp_valid`` is 0. The west side and the estimator go on.
+     - The read side aligns about 4 clk_dsp cycles after the release and sends
+       nothing until it reads a start word, so the burst that was leaving is
+       dropped and the next burst leaves whole.
+   * - ``rst_cfg_n``
+     - ``cfg_ack`` stays 0 and requests are ignored. Both fast domains keep
+       their controls and go on.
+     - The control registers hold their reset values, which are sent to both
+       fast domains. A request still high at the release is served then.
 
-The three results come from the testbench's workload run on the RTL at the
-default FFT length, in sign-off's bench check at commit 945ae66
-(runs/excerpts/function.txt). The insertion delay is measured by ``make
-measure`` on a clock-tree layout, and none has been committed yet.
+After a fast reset the domain's controls are back at their defaults until
+clk_cfg reloads them, so if a burst needs other controls, start it after the
+reload. The Vologda-CFO interface, section Resets, gives the exact times.
 
-Clocks and test modes
----------------------
+Test
+----
 
 The block has three modes. In func mode hold ``test_mode``, ``scan_en`` and
 ``test_capture`` at 0. In shift mode (``test_mode`` = 1, ``scan_en`` = 1)
@@ -131,58 +186,98 @@ The block has three modes. In func mode hold ``test_mode``, ``scan_en`` and
 ``scan_en`` = 0) an on-chip clock controller in each fast domain passes two
 pulses of its own free-running clock on each rising edge of ``test_capture``,
 and the tester gives clk_cfg its one pulse. clk_adc and clk_dsp must keep
-running in every mode. Paths between clk_adc and clk_dsp are not tested at
-speed, because the two controllers pulse independently.
+running in every mode.
 
-The chip's test controller must keep the two rules of the Vologda-CFO
-interface, section Tester protocol, which say when ``scan_en`` may change and
-how clk_cfg is pulsed while ``test_mode`` is 1.
+Your test controller must keep the tester protocol of the Vologda-CFO
+interface, section Tester protocol:
 
-The scan chains number K (``scan_in[K-1:0]``, ``scan_out[K-1:0]``), with K
-given in the Vologda-CFO interface, section Ports. Each chain lies within one
-clock domain, and their lengths are in the Vologda-CFO specification, section
-Test.
+* ``scan_en`` changes only while ``scan_clk`` and ``clk_cfg`` are low and no
+  capture is in progress.
+* While ``test_mode`` is 1, ``clk_cfg`` is held low except for exactly one
+  pulse per capture request, given after both fast controllers have sent
+  their two pulses.
+* ``test_capture`` is held high for at least 20 ns for each request, and low
+  for at least 20 ns before the next.
+
+There are 40 chains, ``scan_in[39:0]`` to ``scan_out[39:0]``, stitched by
+location after global placement. Each lies within one clock domain. The chains
+invert, because the library's scan flip-flop has only an inverted output, so
+compare the shifted data with the number of inversions along each chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Domain
+     - Chains
+     - Flip-flops each
+     - Chain numbers
+   * - clk_adc
+     - 28
+     - 281 or 282
+     - all others
+   * - clk_dsp
+     - 11
+     - 288 or 289
+     - 4, 23, 27, 31, 33 to 39
+   * - clk_cfg
+     - 1
+     - 180
+     - 0
+
+The longest chain shifts in 289 cycles, 2.9 us at 100 MHz. The layout flow's
+stitch step lists every chain with its ports, domain and length, and
+``make scan-shift`` shifts a sequence through each chain of the routed netlist.
 
 Power
 -----
 
-The block has one supply rail (VDD) and one ground rail (VSS) and is fed from
-a micro-bump array over it. Provide each rail on its own 40 um pitch across
-the whole block, with the VSS pads half a pitch from the VDD pads in both
-directions. Each feed is modelled as the M9 straps of its rail under a 16 um
-pad. The block's M9 straps are spaced so that every pad lying wholly over the
-block covers two whole straps of its rail wherever the array falls. A pad that
-overhangs the west or east edge can cover only one, because the straps end
-inside the block.
+The block has one supply (VDD, 0.7 V typical) and one ground (VSS). Under the
+testbench's workload run (16 samples a cycle at 1.25 GHz in both fast domains,
+with the estimator clock-gated between bursts) sign-off's power check reads
+56.4 mW at the typical corner, func mode. Of that, 24.7 mW are the register-file
+macros, taken from the specification's estimates of 2.5 mW per delay-line
+macro and 1.0 mW per bin macro, because the macros have no characterized
+power. The activity comes from a simulation without cell delays, so glitch
+power is left out. Plan for the whole figure as an estimate.
 
-The feed points for sign-off are generated from the M9 straps of the placed
-layout by ``scripts/power_sources.py`` (``make power-sources``) into
-``signoff/power_sources.toml``. They put one VDD pad at the centre of the die,
-(108.054, 56.160) um, which leaves 15 VDD and 12 VSS pads over the block, and
-the script fails when a pad wholly over the block covers fewer than two whole
-straps. Of the array positions tried, the centred one gave the largest drop
-(Vologda-CFO specification, section Power).
+Feed the block from a micro-bump array over it, each rail on its own 40 um
+pitch across the whole block, with the VSS pads half a pitch from the VDD
+pads in both directions. Sign-off models each feed as the M9 straps of its
+rail under a 16 um pad, with one VDD pad at the centre of the die,
+(108.054, 56.160) um, which leaves 15 VDD and 12 VSS pads over the block
+(``signoff/power_sources.toml``, written by ``make power-sources``). The
+block's M9 straps are spaced so that every pad wholly over the block covers
+two whole straps of its rail wherever the array falls. A pad that overhangs
+the west or east edge can cover only one, because the straps end inside the
+block.
 
-The block keeps its static drop, from the pads down to the cells, within 3% of
-each rail. That is the block's whole share, and the drop in the bumps, package
-and board must fit the chip's own share on top. The derivation and the drop
-estimates on the placed design are in the Vologda-CFO specification, section
-Power. Sign-off's power and ir checks have not been run, because they need the
-routed design and the workload's activity.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
 
-Plan for 70 to 90 mW per block at 1.25 GHz under workload traffic, the logic
-estimate of the plan with the macros' estimates added. The SRAM macros have no
-characterized power, so their figures remain estimates in every report, and
-sign-off counts them as the specification gives them. The logic figure will
-come from the sign-off power check on the routed netlist with the workload
-run's activity, with the estimator clock-gated between bursts.
+   * - Rail
+     - Static drop
+     - Limit
+     - Share of the limit used
+   * - VDD
+     - 1.02% (7.1 mV)
+     - 3%
+     - 34%
+   * - VSS
+     - 1.24% (8.7 mV)
+     - 3%
+     - 41%
 
-Deliverables
-------------
+The 3% per rail is the block's own share of the drop, from the bump pads down
+to its cells. The drop in the bumps, package and board adds to it and must fit
+the chip's own share. The drop figures rest on the macros' power estimates.
 
-``make handoff`` builds the hand-off views from the routed database into
-``build/handoff/``, after ``make final``. The block is not signed off, so
-the views show the routed layout as it stands.
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the routed database into
+``build/handoff/``, and ``make signoff`` runs it after the sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -190,58 +285,97 @@ the views show the routed layout as it stands.
 
    * - View
      - File
-     - Contents and how it is made
+     - Contents and use
    * - GDS
      - ``vologda_cfo.gds``
-     - The flow's final layout, copied. The register-file macros are empty
-       cells in it, because the kit has no layout for them.
+     - The routed layout. The register-file macros are empty cells in it,
+       because the kit has no layout for them, so merge the kit's views at the
+       chip level as for any other instance of them.
    * - LEF
      - ``vologda_cfo.lef``
-     - Abstract written from the routed database. Signal pins lie on M4 at
-       the west and east edges and on M5 at the south edge. The VDD and VSS
-       straps on M9 are the power pins, and M1 to M9 are obstructed over the
-       whole block.
+     - Abstract for chip-level placement and routing: the pins as drawn,
+       M9 supply pins, and M1 to M9 obstructed over the whole block
    * - Liberty
      - ``vologda_cfo_SS.lib``, ``vologda_cfo_TT.lib``,
        ``vologda_cfo_FF.lib``
-     - Timing model of the block in func mode, one per corner, with the
-       clock tree's delays and the extracted parasitics
+     - Timing model of the block in func mode at each corner, with the clock
+       trees and extracted parasitics inside. Use SS for setup and SS and FF
+       for hold, with the macro paths as estimates.
    * - Netlist
      - ``vologda_cfo.v``
-     - The flow's routed gate-level Verilog with the stitched scan chains,
-       copied
+     - Routed gate-level Verilog with the stitched scan chains, for chip-level
+       simulation, equivalence and flat timing
    * - SPEF
      - ``vologda_cfo_SS.spef``, ``vologda_cfo_TT.spef``,
        ``vologda_cfo_FF.spef``
-     - Parasitics extracted from the routed layout with the kit's rules
+     - Parasitics of the routed block for flat timing with the netlist. The
+       kit's extraction rules hold one model, so the three files carry the
+       same parasitics.
    * - SDC
      - ``vologda_cfo_func.sdc``, ``vologda_cfo_shift.sdc``,
        ``vologda_cfo_capture.sdc``
-     - The constraints of each mode as read on the routed block, with
-       propagated clocks, written out as plain SDC
-   * - Capture-pulse simulation
-     - ``tests/pulses/``, run by ``make signoff`` on the routed netlist
-     - Zero-delay simulation of the routed netlist in which each controller
-       gives exactly two full pulses per capture request and clk_cfg one, with
-       no runt pulse entering or leaving capture
+     - Constraints of each mode as read on the routed block, with propagated
+       clocks, as plain SDC
 
-Each timing model is written in a session of its own, with only its corner's
-libraries loaded, because with several corners loaded the fast model takes
-the slow corner's clock-to-output delay and hides hold misses at the top. The
-models are written from a copy of the constraints without
-``set_driving_cell``, which would otherwise be counted into every input arc,
-so the chip's timing must count its own drivers. Exceptions with
-``-through`` or ``-to`` are left out of the models, which can make them
-tighter than the block's own timing. The register-file macros have a
-single typical view, and the models carry the constraints' 10% derate on
-them at every corner.
+Each timing model is written in func mode, in a session with only its
+corner's libraries loaded, from the constraints without their input drivers.
+Read the model of the corner that you time (SS for setup, SS and FF for
+hold), and count your own drivers and loads. The models carry the block's
+internal clock latency in their arcs, so give the block's clock pins your
+clock with no extra latency, and balance your own launching and capturing
+registers to the block's budget reference register. Its clock arrives at
+these times, measured from a clock pin driven by BUFx2_ASAP7_75t_R:
 
-The kit's extraction rules hold one model, so the three SPEF files carry the
-same parasitics, up to rounding in the last digit. In the SDC files the port
-budgets count from the clock pin of one register, chosen at the slow corner
-as the one nearest to the mean clock arrival of the budget's clock.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
 
-The target fails when a view is missing or empty, when the abstract's pins
-differ from the block's ports in name or direction, or when a timing model
-lacks a port as a pin. ``make handoff-bad`` shows the check failing on a copy
-of the abstract without the pin ``adc_start``.
+   * - Clock
+     - SS, early to late
+     - TT, early to late
+     - FF, early to late
+   * - clk_adc
+     - 227.3 to 271.1 ps
+     - 178.3 to 208.8 ps
+     - 151.4 to 178.1 ps
+   * - clk_dsp
+     - 169.6 to 203.7 ps
+     - 130.9 to 156.7 ps
+     - 111.2 to 132.6 ps
+   * - clk_cfg
+     - 89.1 to 108.3 ps
+     - 67.9 to 81.7 ps
+     - 56.6 to 67.4 ps
+
+Read at the chip level in OpenSTA with the specification's budgets, each
+model gives the worst setup and hold slack of ``adc_*``, ``dsp_*`` and
+``cfg_*`` within 5 ps above and 10 ps below the block's own timing at that
+corner, and ``make handoff`` checks this at every build. In the release run
+the largest differences were +2.7 ps and -8.0 ps, both on ``dsp_*`` at SS
+(runs/2026-12-22_release.rst, and runs/2026-12-22_timing_models.rst for the
+method). A
+model may read less slack than the block, because the block credits clock
+reconvergence between its reference register and its port registers, which
+your registers can't share. The models hold no shift or capture timing: time
+those modes flat.
+
+For flat timing, and for the shift and capture modes, use the netlist with
+the SPEF of the corner and the mode's SDC. The SDC files are plain SDC: they
+source nothing, use no Tcl variables or control flow, and name only the
+block's ports, pins, clocks and library cells. Every exception and case
+analysis has the reason from the block's constraints in a comment directly
+above it, and each file reads in OpenSTA with the netlist and the SS
+libraries without a warning. Note that with the kit's ICG view, OpenSTA passes
+no clock edge through a clock gate whose enable is held high, so in func mode
+it leaves the flip-flops behind the clock controllers untimed. Use a timer or
+an ICG view that passes the edge.
+
+The abstract's pin shapes and layers equal those of the routed layout, and
+its obstructions cover every routing layer that the layout uses.
+``make handoff`` checks both, and ``make handoff-bad`` shows every check
+failing on a damaged view.
+
+The zero-delay simulation of the routed netlist in which each controller gives
+exactly two full pulses per capture request, and clk_cfg one, with no runt
+pulse entering or leaving capture, is ``make pulses`` on the routed netlist.
+``make signoff`` runs it, and it passed in the release run.

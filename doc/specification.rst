@@ -462,11 +462,15 @@ takes the phase rounded to 10 bits (within 2^-11 turn) and has an amplitude of
 Read path
 ~~~~~~~~~
 
-The 192-bit read bus is the tightest clk_dsp path. At SS the macro access is
+The plan expected the 192-bit read bus to be the tightest clk_dsp path. At SS
+the macro access is
 218 ps plus the 10% derate, which leaves about 510 ps of the 800 ps period,
 after the 24 ps setup uncertainty and a flip-flop setup time, for the wire
 and the 3:1 bank mux to the bank mux register. The mux and register of each
-slice therefore stand next to the pins of its three banks (see Floorplan).
+slice therefore stand next to the pins of its three banks (see Floorplan). In
+the routed design the tightest clk_dsp paths are the derotator's multiplies
+instead, and the macro read paths keep far more slack
+(runs/2026-12-22_worst_paths.rst).
 
 Size
 ----
@@ -588,9 +592,9 @@ placement (runs/2026-12-22_first_placement.rst) gave these results.
 The placer's repair, the port buffers and the scan_en tree account for the 0.9
 points above 54%.
 
-The routed design of commit c6e4ea2 holds 63,907 instances, 11 of them
-macros, with 56.0% of the core filled by cells, taps and macros (the whole
-sign-off run's placement figures). The outline that the floorplan gives at
+The routed design of release 1.0 holds 64,189 instances, 11 of them macros,
+with 56.2% of the core filled by cells, taps and macros (sign-off's placement
+figures, runs/2026-12-22_release.rst). The outline that the floorplan gives at
 54% joined the limits at RTL freeze as a goal of at most 24,300 um2 of die
 area:
 
@@ -816,9 +820,18 @@ the clock tree, the hold and repair buffers, the routed wiring and the
 workload's own activity, which is higher in some units than in others. As a
 cross-check, a routed trial database from the routing work, with this grid and
 a clock tree, read 0.97% on VDD and 1.30% on VSS at the same activity (power
-run 2). All these figures are estimates. The drop that counts is that of
-sign-off's ir check on the routed design with the workload's activity, which
-has not been run.
+run 2). All these figures are estimates.
+
+The drop that counts is that of sign-off's ir check on the routed design with
+the workload's activity. For release 1.0 it read 1.02% (7.1 mV) on VDD and
+1.24% (8.7 mV) on VSS, so 1.8 points of the limit are left
+(runs/2026-12-22_release.rst). Both worst points lie at clock buffers in the
+band between the macro rows, at (133.8, 51.6) um on VDD and (151.3, 65.3) um
+on VSS. Like every figure above, these rest on the macro power estimates.
+Sign-off's power check read 56.4 mW on the workload run at the typical corner,
+of which 24.7 mW are the macros and 31.8 mW the logic, about 2.5 W/mm2 over
+the core, so the logic draws about half the 63.2 mW at which the grid was
+judged.
 
 Macro power
 ~~~~~~~~~~~

@@ -14,24 +14,26 @@ aside. A dash means the stage was not reached. "working" marks a run on a
 working copy of the flow before its first commit (5c74d13), whose settings
 the record describes.
 
-============================  =======  ==================  =======  =======  ========  ========  ===  =========
-Run                           Commit   Stage reached       WNS, ps  TNS, ps  Hold, ps  Overflow  DRC  Cell area
-============================  =======  ==================  =======  =======  ========  ========  ===  =========
-First synthesis, 64 points    3383804  synthesis           met      0        --        --        --   8,289 um2
-First synthesis, 128 points   3383804  synthesis           met      0        --        --        --   9,801 um2
-First placement, 128 points   working  detailed placement  +11.0    0        --        --        --   --
-First placement, 64 points    working  detailed placement  -4.0     -4.0     --        --        --   --
-Barred cells held             working  detailed placement  -10.8    -19.1    --        --        --   --
-Slices 2-1, 1-2, 2-1          4bc662d  detailed placement  +12.6    0        -1.1 FF   --        --   9,235 um2
-Trial tree from the ports     working  clock tree          -461     -24,700  -371      --        --   --
-r1: controllers centred       working  GDS                 +16.8    0        -143 sh.  0         0    9,622 um2
-r2: mux select, port buffers  working  GDS                 +15.5    0        -80 sh.   0         0    9,669 um2
-r4: scan_clk driver per mux   working  GDS                 +14.8    0        -64 sh.   0         0    --
-r7: shift repair at GRT       working  GDS                 +25.3    0        -45 sh.   0         0    9,711 um2
-r8: nets named apart          working  GDS                 +25.3    0        +9.4      0         0    9,711 um2
-r9: clean build of r8         c6e4ea2  GDS                 +25.3    0        +9.4      0         0    9,711 um2
-c4: controller, setup margin  working  GDS                 +40.8    0        +10 sh.   0         0    9,747 um2
-============================  =======  ==================  =======  =======  ========  ========  ===  =========
+============================  =======  ==================  =======  =======  ========  ========  =====  =========
+Run                           Commit   Stage reached       WNS, ps  TNS, ps  Hold, ps  Overflow  DRC    Cell area
+============================  =======  ==================  =======  =======  ========  ========  =====  =========
+First synthesis, 64 points    3383804  synthesis           met      0        --        --        --     8,289 um2
+First synthesis, 128 points   3383804  synthesis           met      0        --        --        --     9,801 um2
+First placement, 128 points   working  detailed placement  +11.0    0        --        --        --     --
+First placement, 64 points    working  detailed placement  -4.0     -4.0     --        --        --     --
+Barred cells held             working  detailed placement  -10.8    -19.1    --        --        --     --
+Slices 2-1, 1-2, 2-1          4bc662d  detailed placement  +12.6    0        -1.1 FF   --        --     9,235 um2
+Trial tree from the ports     working  clock tree          -461     -24,700  -371      --        --     --
+r1: controllers centred       working  GDS                 +16.8    0        -143 sh.  0         0      9,622 um2
+r2: mux select, port buffers  working  GDS                 +15.5    0        -80 sh.   0         0      9,669 um2
+r4: scan_clk driver per mux   working  GDS                 +14.8    0        -64 sh.   0         0      --
+r7: shift repair at GRT       working  GDS                 +25.3    0        -45 sh.   0         0      9,711 um2
+r8: nets named apart          working  GDS                 +25.3    0        +9.4      0         0      9,711 um2
+r9: clean build of r8         c6e4ea2  GDS                 +25.3    0        +9.4      0         0      9,711 um2
+c4: controller, setup margin  working  GDS                 +40.8    0        +10 sh.   0         0      9,747 um2
+Clean checkout, ff215c8       ff215c8  detailed route      --       --       --        0         1,295  --
+Release 1.0, clean checkout   cd8eda4  GDS                 +40.8    0        +10 sh.   0         0      9,747 um2
+============================  =======  ==================  =======  =======  ========  ========  =====  =========
 
 Records
 -------
@@ -52,6 +54,7 @@ Records
 * Instance count against the plan, three attempts: `2026-12-22_instance_count.rst`_
 * Worst paths, buffer classes and the clk_adc controller: `2026-12-22_worst_paths.rst`_
 * Timing models against the block's own timing: `2026-12-22_timing_models.rst`_
+* Release 1.0 from a clean checkout: `2026-12-22_release.rst`_
 
 .. _2026-12-22_first_synthesis.rst: 2026-12-22_first_synthesis.rst
 .. _2026-12-22_first_placement.rst: 2026-12-22_first_placement.rst
@@ -68,8 +71,9 @@ Records
 .. _2026-12-22_instance_count.rst: 2026-12-22_instance_count.rst
 .. _2026-12-22_worst_paths.rst: 2026-12-22_worst_paths.rst
 .. _2026-12-22_timing_models.rst: 2026-12-22_timing_models.rst
+.. _2026-12-22_release.rst: 2026-12-22_release.rst
 
 The pictures ``placement.png`` (the placed design of the row "Slices 2-1,
-1-2, 2-1") and ``layout.png`` (the routed design of r9, rebuilt by ``make
-final`` at c6e4ea2) are drawn by OpenROAD from the DEF at 0.2 um a pixel and
+1-2, 2-1") and ``layout.png`` (the routed design of release 1.0, whose
+placement is that of r9) are drawn by OpenROAD from the DEF at 0.2 um a pixel and
 reduced to 16 colours by ``make runs-pictures``.
