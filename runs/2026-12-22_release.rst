@@ -55,12 +55,13 @@ and routed DEF files and the routed netlist have the same content.
 Release run
 -----------
 
-``signoff run signoff/vologda_cfo.toml --release`` was started on the
-clean checkout's results, with its own output folder, once the whole run had
-passed. It had passed lock (not applicable, as above), placement, size,
-structure, grid, design, equiv, parasitics, electrical, crossings, slack,
-corners, lvs and coverage when this record was written, and had not yet
-finished.
+``signoff run signoff/vologda_cfo.toml --release`` ran on the clean
+checkout's results with its own output folder and passed every check, with
+lock again not applicable in the clone's folder
+(runs/excerpts/release_run.txt)::
+
+    PASS  ir           2 of 2 items passed, 1436 s
+    SIGNOFF PASS vologda_cfo: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 Own checks
 ----------
