@@ -931,6 +931,76 @@ early on purpose (section Macro hold). Sign-off's own skew among the port
 registers at SS is 15 ps on clk_adc and 3 ps on clk_dsp, against its bar of
 40 ps.
 
+Gated groups
+~~~~~~~~~~~~
+
+Registers that hold their value in most cycles sit behind clock gates of their
+own, one gate for each group below. A group's gate is open in every cycle in
+which any of its registers may load, and during the reset or clear that
+initializes it. A register keeps its own load condition behind the gate, so it
+loads exactly as it would on the free clock, and a gate that opens in a cycle
+where nothing of its group loads costs power but never changes a value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 12 54
+
+   * - Group
+     - Gates
+     - Flip-flops
+     - Gate open while
+   * - Side ring flags, 8 words of a bank a gate (``cfo_side_ring``)
+     - 48
+     - 1,536
+     - ``clear``, or a write to the bank whose word address bits [6:3] select
+       the group
+   * - Burst table descriptor (``cfo_burst_table``)
+     - 4
+     - 120
+     - ``clear``, or a registered start or result event on the descriptor's
+       burst number
+   * - Burst table completion registers, ``LAST_EST``, ``LAST_PEAK``
+       and ``ADC_MISSING``
+     - 1
+     - 62
+     - ``rst``, or any registered start or result event
+   * - Ingress counters ``ADC_BURSTS`` and ``ADC_SPACING``
+     - 1
+     - 32
+     - ``rst``, or a start word
+   * - Read-side counters ``DSP_BURSTS`` (derotator) and ``DSP_SLIPS`` (read
+       alignment)
+     - 2
+     - 32
+     - ``rst``, or the counter's own increment
+   * - Phasor step (``cfo_phasor``)
+     - 1
+     - 18
+     - a start word on the read side
+
+The ring writes one word every clk_adc cycle while the write side runs, so
+exactly one of its 48 gates is open in such a cycle, and each group is clocked
+in 8 of the 384 cycles of a turn of the ring. In the 1.0 layout these
+flip-flops took about 2.5 mW of clock-pin power under the workload and 0.9 pF of
+clock-tree load, against about 0.86 uW and 2.2 fF for each gate.
+
+Every gated group uses ``cfo_clock_gate`` with ``scan_en`` on its test enable,
+as the estimator's gates do. Shift therefore clocks every gated flip-flop, and
+capture passes a controller pulse to a group only where its enable is 1 in
+that cycle, as a register with a load enable would take it.
+
+The flags of a ring group are read on clk_dsp at the pointer distance while
+another word of the same group is written. The flip-flops of the word being
+read are clocked with their own value on their D pin, so their outputs do not
+change, exactly as on the free clock.
+
+A gate's enable is timed to the gate's clock pin, which is clocked earlier
+than the group's flip-flops by the gate's own delay. Each enable is decoded
+from registers of the same domain in at most three levels of logic. The gates
+sit at the leaves of their domain's tree, and the tree builder balances the
+gated flip-flops with the rest, so the insertion delay and skew limits of
+section Clocking include the gated branches.
+
 Macro hold
 ~~~~~~~~~~
 
@@ -1099,3 +1169,5 @@ The following differ from the plan as first reviewed.
   the hold requirement (Vologda-CFO design review, finding D1).
 * The clock controllers' gates take no ``scan_en``, where the plan had every
   clock gate take it.
+* Release 1.1 puts the held registers of section Gated groups behind clock
+  gates of their own. The plan had gates only in the estimator.
