@@ -2,6 +2,7 @@
 
 module cfo_burst_table (
   input  logic        clk_adc,
+  input  logic        scan_en,
   input  logic        rst,
   input  logic        clear,
 
@@ -99,7 +100,17 @@ module cfo_burst_table (
     assign result_here   = result_event && result_number == 2'(entry);
     assign accepted_here = starts_here && start_status == PENDING;
 
-    always_ff @(posedge clk_adc) begin
+    // Clock the descriptor only on its own events and the clear
+    logic entry_clk;
+
+    cfo_clock_gate u_clock_gate (
+      .clk         (clk_adc),
+      .enable      (clear || starts_here || result_here),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (clear) begin
         tag[entry]    <= '0;
         inc[entry]    <= '0;
@@ -114,7 +125,7 @@ module cfo_burst_table (
       end
     end
 
-    always_ff @(posedge clk_adc) begin
+    always_ff @(posedge entry_clk) begin
       if (clear) begin
         in_flight[entry] <= '0;
       end else if (accepted_here && !result_here) begin
@@ -130,7 +141,17 @@ module cfo_burst_table (
 
   assign start_completes = start_event && start_status != PENDING;
 
-  always_ff @(posedge clk_adc) begin
+  // Clock the completion registers only on events and the reset
+  logic completion_clk;
+
+  cfo_clock_gate u_completion_gate (
+    .clk         (clk_adc),
+    .enable      (rst || start_event || result_event),
+    .test_enable (scan_en),
+    .gated_clk   (completion_clk)
+  );
+
+  always_ff @(posedge completion_clk) begin
     if (rst) begin
       last_estimate <= '0;
       last_peak     <= '0;
@@ -149,7 +170,7 @@ module cfo_burst_table (
   assign missing_now = 2'(start_completes && start_status == MISSING)
                      + 2'(result_lands && result_status_q == MISSING);
 
-  always_ff @(posedge clk_adc) begin
+  always_ff @(posedge completion_clk) begin
     if (rst) begin
       missing_count <= '0;
     end else begin

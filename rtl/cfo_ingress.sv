@@ -2,6 +2,7 @@
 
 module cfo_ingress (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst,
   input  logic         running,
 
@@ -72,8 +73,17 @@ module cfo_ingress (
     end
   end
 
-  // Count starts and spacing errors
-  always_ff @(posedge clk) begin
+  // Count starts and spacing errors on a clock that runs only at start words
+  logic count_clk;
+
+  cfo_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (rst || word_start),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (rst) begin
       burst_count <= '0;
     end else if (word_start) begin
@@ -81,7 +91,7 @@ module cfo_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (rst) begin
       spacing_errors <= '0;
     end else if (word_start && !since_start[8]) begin

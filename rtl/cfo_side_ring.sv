@@ -2,6 +2,7 @@
 
 module cfo_side_ring (
   input  logic       clk_adc,
+  input  logic       scan_en,
   input  logic       clear,
   input  logic       write_enable,
   input  logic [1:0] write_bank,
@@ -35,20 +36,35 @@ module cfo_side_ring (
 
     assign selected = write_enable && (write_bank == 2'(bank));
 
-    // Write flags, cleared during the write-side reset
-    always_ff @(posedge clk_adc) begin
-      if (clear) begin
-        entry_valid <= '0;
-        entry_start <= '0;
-      end else if (selected) begin
-        entry_valid[write_word] <= write_valid;
-        entry_start[write_word] <= write_start;
-      end
-    end
+    // Clock each group of 8 words only when it is written or cleared
+    // Each flag keeps its own load condition behind the gate.
+    for (genvar group = 0; group < 16; group++) begin : g_group
+      logic group_clk;
 
-    always_ff @(posedge clk_adc) begin
-      if (selected) begin
-        entry_burst[write_word] <= write_burst;
+      cfo_clock_gate u_clock_gate (
+        .clk         (clk_adc),
+        .enable      (clear || (selected && write_word[6:3] == 4'(group))),
+        .test_enable (scan_en),
+        .gated_clk   (group_clk)
+      );
+
+      for (genvar word = 8 * group; word < 8 * group + 8; word++) begin : g_word
+        // Write flags, cleared during the write-side reset
+        always_ff @(posedge group_clk) begin
+          if (clear) begin
+            entry_valid[word] <= 1'b0;
+            entry_start[word] <= 1'b0;
+          end else if (selected && write_word == 7'(word)) begin
+            entry_valid[word] <= write_valid;
+            entry_start[word] <= write_start;
+          end
+        end
+
+        always_ff @(posedge group_clk) begin
+          if (selected && write_word == 7'(word)) begin
+            entry_burst[word] <= write_burst;
+          end
+        end
       end
     end
 

@@ -161,6 +161,7 @@ module vologda_cfo #(
 
   cfo_ingress u_ingress (
     .clk            (clk_adc_g),
+    .scan_en        (scan_en),
     .rst            (write_reset),
     .running        (running),
     .adc_valid      (adc_valid),
@@ -216,6 +217,7 @@ module vologda_cfo #(
 
   cfo_burst_table u_burst_table (
     .clk_adc            (clk_adc_g),
+    .scan_en            (scan_en),
     .rst                (write_reset),
     .clear              (write_clear),
     .start              (word_start),
@@ -254,6 +256,7 @@ module vologda_cfo #(
     .write_bank (write_bank),
     .write_word (write_word),
     .clk_dsp    (clk_dsp_g),
+    .scan_en    (scan_en),
     .rst_dsp    (rst_dsp),
     .read_bank  (read_bank),
     .read_word  (read_word),
@@ -283,6 +286,7 @@ module vologda_cfo #(
 
   cfo_side_ring u_side_ring (
     .clk_adc      (clk_adc_g),
+    .scan_en      (scan_en),
     .clear        (write_clear),
     .write_enable (write_enable),
     .write_bank   (write_bank),
@@ -314,6 +318,7 @@ module vologda_cfo #(
 
   cfo_phasor u_phasor (
     .clk             (clk_dsp_g),
+    .scan_en         (scan_en),
     .start           (ring_start_word),
     .burst_inc       (burst_inc),
     .burst_status    (burst_status),
@@ -326,6 +331,7 @@ module vologda_cfo #(
 
   cfo_derotator u_derotator (
     .clk           (clk_dsp_g),
+    .scan_en       (scan_en),
     .rst           (rst_dsp),
     .aligned       (dsp_aligned),
     .word_data     (ring_data),

@@ -16,9 +16,9 @@ CELL_MODELS = ("asap7sc7p5t_AO_RVT_TT_201020.v",
 
 # Bench name, whether it needs the kit's cell models, and the runs with their plusargs
 BENCHES = (
-    ("tb_side_ring", False, [[]]),
-    ("tb_read_align", False, [[]]),
-    ("tb_derotation", False, [[]]),
+    ("tb_side_ring", True, [[]]),
+    ("tb_read_align", True, [[]]),
+    ("tb_derotation", True, [[]]),
     ("tb_top", True, [["+dsp_phase=0.37"], ["+dsp_phase=0.71"]]),
 )
 

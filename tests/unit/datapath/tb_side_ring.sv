@@ -6,6 +6,7 @@ module tb_side_ring;
 
   logic       clk_adc = 1'b0;
   logic       clk_dsp = 1'b0;
+  logic       scan_en = 1'b0;
   logic       clear = 1'b0;
   logic       write_enable = 1'b0;
   logic [1:0] write_bank = '0;
