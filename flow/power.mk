@@ -33,3 +33,18 @@ power-sources-bad: $(POWER_DEF)
 	mkdir -p $(POWER_BUILD)/bad
 	grep -v ' M9 ' $(POWER_DEF) > $(POWER_BUILD)/bad/no_m9.def
 	! $(POWER_PYTHON) scripts/power_sources.py --def $(POWER_BUILD)/bad/no_m9.def --out $(POWER_BUILD)/bad/out.toml
+
+# Power of the sign-off run by cell class, unit and register group
+POWER_RUN ?= build/signoff/vologda_cfo
+.PHONY: power-breakdown power-breakdown-bad
+power-breakdown:
+	$(POWER_PYTHON) scripts/power_breakdown.py --run $(POWER_RUN) --out build/power_breakdown
+
+# See it fail on a run whose activity table is cut inside a line
+power-breakdown-bad:
+	mkdir -p build/bad/power_run/power build/bad/power_run/activity
+	cp $(POWER_RUN)/report.json $(POWER_RUN)/power/instances.tsv build/bad/power_run/
+	mv build/bad/power_run/instances.tsv build/bad/power_run/power/
+	head -c 4000 $(POWER_RUN)/activity/activity.tcl > build/bad/power_run/activity/activity.tcl
+	! $(POWER_PYTHON) scripts/power_breakdown.py --run build/bad/power_run --out build/bad/power_breakdown
+	@echo "power_breakdown: the cut activity table failed, as it must"
