@@ -41,10 +41,10 @@ handoff_run = @echo "handoff: $(2)" && mkdir -p $(handoff_work) \
 $(HANDOFF_BUILD)/%: LAYOUT_THREADS = $(HANDOFF_THREADS)
 handoff handoff-pins handoff-models handoff-bad: LAYOUT_THREADS = $(HANDOFF_THREADS)
 
-.PHONY: handoff handoff-views handoff-pins handoff-abstract handoff-sdc handoff-models handoff-bad
+.PHONY: handoff handoff-views handoff-pins handoff-abstract handoff-sdc handoff-clocks handoff-models handoff-bad
 
 # Build every view and check it
-handoff: handoff-pins handoff-abstract handoff-sdc handoff-models
+handoff: handoff-pins handoff-abstract handoff-sdc handoff-clocks handoff-models
 
 # Check that each view is there
 handoff-views: $(handoff_views)
@@ -70,6 +70,15 @@ handoff_read = env HANDOFF_STEP=sdc HANDOFF_LIBS='$(call handoff_libs,SS)' HANDO
 handoff-sdc: handoff-views
 	$(HANDOFF_PYTHON) $(handoff_dir)/handoff_sdc.py check $(handoff_sdcs)
 	$(foreach mode,$(handoff_modes),{ $(call handoff_read,$(handoff_out)_$(mode).sdc,$(handoff_work)/read_$(mode).log); } &&) true
+
+# Check that a plain timer with the kit's Liberty finds a clock edge at every register clock pin in each mode
+# $(1) is the mode, $(2) the constraints, $(3) the report and log without their extensions.
+handoff_clocks = rm -f $(3).txt $(3).log; env HANDOFF_LIBS='$(call handoff_libs,SS)' HANDOFF_NETLIST=$(handoff_out).v \
+  HANDOFF_MODE=$(1) HANDOFF_SDC=$(2) HANDOFF_REPORT=$(3).txt $(HANDOFF_STA) -no_init -no_splash -exit $(handoff_dir)/handoff_clocks.tcl \
+  > $(3).log 2>&1; grep '^clocks:' $(3).log; test -s $(3).txt && grep -q '^clocks: $(1): every one of [1-9][0-9]* register clock pins' $(3).log
+handoff-clocks: $(addprefix handoff-clocks-,$(handoff_modes))
+handoff-clocks-%: handoff-views
+	$(call handoff_clocks,$*,$(handoff_out)_$*.sdc,$(handoff_work)/clocks_$*)
 
 # Time each timing model at the chip level and compare it with the block
 # $(1) is the corner, $(2) the model, $(3) the log without its extension.
@@ -116,7 +125,8 @@ $(handoff_out)_%.lib $(handoff_out)_%.spef: $(FLOW_BUILD)/6_final.odb $(handoff_
 	  HANDOFF_LIB=$(handoff_out)_$*.lib HANDOFF_SPEF=$(handoff_out)_$*.spef)
 
 # Write one mode's constraints as the slow corner reads them, with the reason of each exception
-$(handoff_out)_%.sdc: $(FLOW_BUILD)/6_final.odb $(handoff_script) $(handoff_dir)/handoff_sdc.py $(wildcard constraints/*.sdc) $(handoff_out)_SS.spef
+$(handoff_out)_%.sdc: $(FLOW_BUILD)/6_final.odb $(handoff_script) $(handoff_dir)/handoff_gates.tcl $(handoff_dir)/handoff_sdc.py \
+  $(wildcard constraints/*.sdc) $(handoff_out)_SS.spef
 	$(call handoff_run,mode,mode_$*,HANDOFF_LIBS='$(call handoff_libs,SS)' HANDOFF_SPEF=$(handoff_out)_SS.spef \
 	  HANDOFF_SDC=constraints/vologda_cfo.sdc HANDOFF_MODE=$* HANDOFF_OUT=$(handoff_work)/mode_$*.sdc \
 	  HANDOFF_SOURCES=$(handoff_work)/mode_$*.sources)
@@ -170,6 +180,24 @@ handoff-bad: handoff-views $(handoff_work)/ports_FF.txt
 	printf '# Bad input\nset_false_path -from [get_ports no_such_port]\n' >> $(handoff_bad)/unknown_port.sdc
 	! { $(call handoff_read,$(handoff_bad)/unknown_port.sdc,$(handoff_work)/read_bad.log); }
 	grep -q "^sdc: Warning.*no_such_port" $(handoff_work)/read_bad.log
+
+	# Hold test_mode low at the port in a copy of the func constraints, as release 1.0 did
+	cp $(handoff_out)_func.sdc $(handoff_bad)/test_mode_held.sdc
+	printf '# Bad input\nset_case_analysis 0 [get_ports {test_mode}]\n' >> $(handoff_bad)/test_mode_held.sdc
+	! { $(call handoff_clocks,func,$(handoff_bad)/test_mode_held.sdc,$(handoff_work)/clocks_bad_func); }
+	grep -q '^clocks: FAIL, func: [1-9][0-9]* of [1-9][0-9]* register clock pins get no clock edge' $(handoff_work)/clocks_bad_func.log
+
+	# Hold scan_en high at the port in a copy of the shift constraints, which holds every test enable of the clock gates
+	cp $(handoff_out)_shift.sdc $(handoff_bad)/scan_en_held.sdc
+	printf '# Bad input\nset_case_analysis 1 [get_ports {scan_en}]\n' >> $(handoff_bad)/scan_en_held.sdc
+	! { $(call handoff_clocks,shift,$(handoff_bad)/scan_en_held.sdc,$(handoff_work)/clocks_bad_shift); }
+	grep -q '^clocks: FAIL, shift: [1-9][0-9]* of [1-9][0-9]* register clock pins get no clock edge' $(handoff_work)/clocks_bad_shift.log
+
+	# Add a line that is no command to a copy of the capture constraints
+	cp $(handoff_out)_capture.sdc $(handoff_bad)/no_command.sdc
+	printf '# Bad input\nno_such_command\n' >> $(handoff_bad)/no_command.sdc
+	! { $(call handoff_clocks,capture,$(handoff_bad)/no_command.sdc,$(handoff_work)/clocks_bad_read); }
+	grep -q '^clocks: FAIL, .* does not read' $(handoff_work)/clocks_bad_read.log
 
 	# Compare the block at FF with the model of SS
 	! { $(call handoff_model,FF,$(handoff_out)_SS.lib,$(handoff_work)/model_bad); }

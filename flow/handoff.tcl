@@ -65,6 +65,9 @@ switch $::env(HANDOFF_STEP) {
     set ::SIGNOFF_MODE $::env(HANDOFF_MODE)
     set ::clock_tree_built 1
     source $::env(HANDOFF_SDC)
+
+    # Move case values off the clock gates' enables
+    source [file join [file dirname [info script]] handoff_gates.tcl]
     write_sdc -digits 4 $::env(HANDOFF_OUT)
     set stream [open $::env(HANDOFF_SOURCES) w]
     puts $stream [join [lsort -unique $::handoff_sources] \n]
