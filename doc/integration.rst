@@ -365,10 +365,54 @@ source nothing, use no Tcl variables or control flow, and name only the
 block's ports, pins, clocks and library cells. Every exception and case
 analysis has the reason from the block's constraints in a comment directly
 above it, and each file reads in OpenSTA with the netlist and the SS
-libraries without a warning. Note that with the kit's ICG view, OpenSTA passes
-no clock edge through a clock gate whose enable is held high, so in func mode
-it leaves the flip-flops behind the clock controllers untimed. Use a timer or
-an ICG view that passes the edge.
+libraries without a warning.
+
+With the kit's ICG view, OpenSTA passes no rising clock edge through a clock
+gate whose ENA or SE pin is held high, and the registers behind it are then
+untimed. The SDC files therefore hold no clock gate pin high. In func mode
+``test_mode`` is held low only at the shared select of the clock muxes, not at
+the port, because a low ``test_mode`` holds both clock controllers' gates
+open. In shift mode ``scan_en`` is held high at its other loads, and the test
+enables of the clock gates (9 in release 1.0) are left free. Each of these
+case values keeps the reason from the block's constraints, followed by the
+reason for the move. A free enable adds only the gate's enable check, which
+in func mode reads the same slack as in capture. If your chip-level
+constraints hold ``test_mode`` or ``scan_en`` at the block's pins, the
+registers behind the gates go untimed again in OpenSTA, so hold them at the
+block's loads as the SDC files do.
+
+``make handoff`` reads each mode's SDC in OpenSTA with the netlist and the SS
+libraries, and fails unless a clock edge of the sense that each register
+samples reaches every register clock pin. The pins are the flip-flops' clock
+pins and both clock pins of each register-file macro. The check also fails
+when the SDC does not read, when it finds no register or when its report is
+missing. ``make handoff-bad`` shows it failing on a func SDC that holds
+``test_mode`` low at the port, as release 1.0 did, on a shift SDC that holds
+``scan_en`` high at the port, and on an SDC with a line that is no command.
+The counts below come from ``make handoff`` at commit 956257e on the routed
+database of release 1.0. Those of the release 1.0 SDC files come from the same
+check, run by hand on the files that the release delivered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Mode
+     - Clocked, release 1.0 SDC
+     - Clocked, current SDC
+     - Clocks at the register clock pins, current SDC
+   * - func
+     - 205 of 11,315
+     - 11,315 of 11,315
+     - clk_adc 7,917, clk_dsp 3,203, clk_cfg 195
+   * - shift
+     - 5,634 of 11,315
+     - 11,315 of 11,315
+     - scan_clk 11,305, clk_adc 5, clk_dsp 5 (the controllers' own flops)
+   * - capture
+     - 11,315 of 11,315
+     - 11,315 of 11,315
+     - clk_adc 7,917, clk_dsp 3,203, clk_cfg 195
 
 The abstract's pin shapes and layers equal those of the routed layout, and
 its obstructions cover every routing layer that the layout uses.
