@@ -1,0 +1,45 @@
+# Worst paths of the routed design
+
+WORST_DIR      := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+WORST_FLOW     ?= $(or $(FLOW_BUILD),build/flow)
+WORST_MACROS   ?= build/macros
+WORST_SIGNOFF  ?= build/signoff/vologda_cfo
+WORST_BUILD    ?= build/worst_paths
+WORST_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+WORST_PYTHON   ?= python3
+WORST_OPENROAD ?= openroad
+# Sessions at a time, one thread each
+WORST_JOBS     ?= 2
+WORST_TIMEOUT  ?= 1800
+
+worst_paths = $(WORST_PYTHON) $(WORST_DIR)/worst_paths.py --flow $(WORST_FLOW) --macros $(WORST_MACROS) \
+  --platform $(WORST_PLATFORM) --openroad $(WORST_OPENROAD) --jobs $(WORST_JOBS) --timeout $(WORST_TIMEOUT)
+worst_bad = $(WORST_BUILD)/bad
+
+.PHONY: worst-paths worst-paths-bad
+
+# Time every mode at SS and FF on sign-off's parasitics and hold the result to sign-off's tables
+worst-paths:
+	$(worst_paths) --signoff $(WORST_SIGNOFF) --out $(WORST_BUILD)
+
+# See the comparison fail without parasitics, and on sign-off tables with one worst slack moved by
+# 2 ps and one worst line taken out
+# The altered tables are compared with the sessions of the last worst-paths run, which are not redone.
+worst-paths-bad:
+	rm -rf $(worst_bad)
+	mkdir -p $(worst_bad)/no_parasitics/parasitics $(worst_bad)/altered/signoff $(worst_bad)/altered/out
+	cp -rs $(abspath $(WORST_SIGNOFF))/timing $(worst_bad)/no_parasitics/
+	$(worst_paths) --signoff $(worst_bad)/no_parasitics --out $(worst_bad)/no_parasitics/out \
+	  > $(worst_bad)/no_parasitics.log; status=$$?; cat $(worst_bad)/no_parasitics.log; test $$status -ne 0
+	grep -q '^worst_paths: FAIL, missing .*/parasitics/SS.spef$$' $(worst_bad)/no_parasitics.log
+	cp -rs $(abspath $(WORST_SIGNOFF))/timing $(abspath $(WORST_SIGNOFF))/parasitics $(worst_bad)/altered/signoff/
+	rm $(worst_bad)/altered/signoff/timing/func/SS/sta.tsv $(worst_bad)/altered/signoff/timing/shift/FF/sta.tsv
+	awk -F '\t' -v OFS='\t' '$$1 == "worst" && $$2 == "max" { $$3 = sprintf("%.6f", $$3 + 0.002) } 1' \
+	  $(WORST_SIGNOFF)/timing/func/SS/sta.tsv > $(worst_bad)/altered/signoff/timing/func/SS/sta.tsv
+	grep -v '^worst' $(WORST_SIGNOFF)/timing/shift/FF/sta.tsv > $(worst_bad)/altered/signoff/timing/shift/FF/sta.tsv
+	cp $(WORST_BUILD)/*_SS.tsv $(WORST_BUILD)/*_FF.tsv $(worst_bad)/altered/out/
+	$(worst_paths) --signoff $(worst_bad)/altered/signoff --out $(worst_bad)/altered/out --reuse \
+	  > $(worst_bad)/altered.log; status=$$?; cat $(worst_bad)/altered.log; test $$status -ne 0
+	grep -q '^worst_paths: FAIL, func SS setup: worst .* sign-off .* ps$$' $(worst_bad)/altered.log
+	grep -q '^worst_paths: FAIL, shift FF hold: no worst min line' $(worst_bad)/altered.log
+	@echo "worst_paths: every bad input failed, as it must"
