@@ -106,7 +106,21 @@ bench-bad:
 
 test: model-test function xcheck pulses
 
-ci: test mutants coverage unit place place-checks check-floorplan scan-shift early equiv checks-bad
+# Everything that CI runs, side by side on every core
+# The flow is named first because the placed design's checks wait for it. Each check
+# writes folders of its own, and a target's output is printed when it ends.
+CI_JOBS ?= $(shell nproc)
+CI_CHECKS = place early equiv place-checks mutants coverage test unit check-floorplan scan-shift checks-bad
+ci:
+	$(MAKE) --no-print-directory --keep-going -j $(CI_JOBS) --output-sync=target $(CI_CHECKS)
+
+# Run the stock flow's own make serially, because under -j it asks for a stage's
+# constraints before the stage that writes them has run
+$(FLOW_BUILD)/%.odb: FLOW_MAKE += -j 1
+
+# Lower the priority of the sign-off groups that need only the sources, so that the
+# flow and the early run on its placement, the longest chain, keep their cores
+function mutants coverage: SIGNOFF := nice -n 10 $(SIGNOFF)
 
 # Small pictures for the README and runs/, reduced to a few colours
 runs-pictures: $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/6_final.def
