@@ -182,7 +182,8 @@ ring is cleared only after the read side has stopped:
    and stops using the ring.
 3. On the 6th to 9th clk_adc edges after the release, and so at least 6 cycles
    after running fell, the write side clears the valid and start bits of the
-   ring and sets every descriptor to missing with tag 0 and increment 0.
+   ring and sets every descriptor to missing with tag 0, increment 0 and no
+   burst in flight.
 4. On the next edge running rises, the write pointer restarts and the ingress
    writes words invalid until a start word arrives.
 
@@ -954,11 +955,10 @@ where nothing of its group loads costs power but never changes a value.
      - 1,536
      - ``clear``, or a write to the bank whose word address bits [6:3] select
        the group
-   * - Burst table descriptor (``cfo_burst_table``)
-     - 4
+   * - Burst table descriptors (``cfo_burst_table``)
+     - 1
      - 120
-     - ``clear``, or a registered start or result event on the descriptor's
-       burst number
+     - ``clear``, or any registered start or result event
    * - Burst table completion registers, ``LAST_EST``, ``LAST_PEAK``
        and ``ADC_MISSING``
      - 1
@@ -977,6 +977,11 @@ where nothing of its group loads costs power but never changes a value.
      - 1
      - 18
      - a start word on the read side
+
+The four descriptors share one gate, because sign-off's register check reads an
+array that is written on several clocks as a memory, which it cannot map.
+For the same reason the ring's burst numbers are a packed array of 128 two-bit
+entries in each bank.
 
 The ring writes one word every clk_adc cycle while the write side runs, so
 exactly one of its 48 gates is open in such a cycle, and each group is clocked

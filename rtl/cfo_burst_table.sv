@@ -91,6 +91,16 @@ module cfo_burst_table (
                       && in_flight[result_number] == 2'd1
                       && !(start_event && start_number == result_number);
 
+  // Clock the descriptors only on events and the clear
+  logic descriptor_clk;
+
+  cfo_clock_gate u_descriptor_gate (
+    .clk         (clk_adc),
+    .enable      (clear || start_event || result_event),
+    .test_enable (scan_en),
+    .gated_clk   (descriptor_clk)
+  );
+
   for (genvar entry = 0; entry < 4; entry++) begin : g_entry
     logic starts_here;
     logic result_here;
@@ -100,17 +110,7 @@ module cfo_burst_table (
     assign result_here   = result_event && result_number == 2'(entry);
     assign accepted_here = starts_here && start_status == PENDING;
 
-    // Clock the descriptor only on its own events and the clear
-    logic entry_clk;
-
-    cfo_clock_gate u_clock_gate (
-      .clk         (clk_adc),
-      .enable      (clear || starts_here || result_here),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
+    always_ff @(posedge descriptor_clk) begin
       if (clear) begin
         tag[entry]    <= '0;
         inc[entry]    <= '0;
@@ -125,7 +125,7 @@ module cfo_burst_table (
       end
     end
 
-    always_ff @(posedge entry_clk) begin
+    always_ff @(posedge descriptor_clk) begin
       if (clear) begin
         in_flight[entry] <= '0;
       end else if (accepted_here && !result_here) begin

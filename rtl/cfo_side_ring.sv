@@ -31,10 +31,16 @@ module cfo_side_ring (
   for (genvar bank = 0; bank < 3; bank++) begin : g_bank
     logic [127:0] entry_valid;
     logic [127:0] entry_start;
-    logic [1:0]   entry_burst [128];
+    logic [127:0][1:0] entry_burst;
     logic         selected;
+    logic [127:0] word_written;
 
     assign selected = write_enable && (write_bank == 2'(bank));
+
+    // Decode the written word once for all of its flags
+    for (genvar word = 0; word < 128; word++) begin : g_select
+      assign word_written[word] = selected && write_word == 7'(word);
+    end
 
     // Clock each group of 8 words only when it is written or cleared
     // Each flag keeps its own load condition behind the gate.
@@ -48,20 +54,17 @@ module cfo_side_ring (
         .gated_clk   (group_clk)
       );
 
+      // Write the flags, clearing valid and start during the write-side reset
       for (genvar word = 8 * group; word < 8 * group + 8; word++) begin : g_word
-        // Write flags, cleared during the write-side reset
         always_ff @(posedge group_clk) begin
           if (clear) begin
             entry_valid[word] <= 1'b0;
             entry_start[word] <= 1'b0;
-          end else if (selected && write_word == 7'(word)) begin
+          end else if (word_written[word]) begin
             entry_valid[word] <= write_valid;
             entry_start[word] <= write_start;
           end
-        end
-
-        always_ff @(posedge group_clk) begin
-          if (selected && write_word == 7'(word)) begin
+          if (word_written[word]) begin
             entry_burst[word] <= write_burst;
           end
         end

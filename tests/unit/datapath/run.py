@@ -23,11 +23,11 @@ BENCHES = (
 )
 
 
-def build(bench, with_cells, build_dir):
+def build(bench, with_cells, build_dir, rtl):
     command = ["verilator", "--binary", "--timing", "-j", "2", "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY",
                "--top-module", bench, "-Mdir", str(build_dir / bench),
-               str(HERE / f"{bench}.sv"), "-y", str(ROOT / "rtl"), "-y", str(ROOT / "macros")]
+               str(HERE / f"{bench}.sv"), "-y", str(rtl), "-y", str(ROOT / "macros")]
     if with_cells:
         cells = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms/asap7/verilog/stdcell"
         for name in CELL_MODELS:
@@ -53,6 +53,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default=str(ROOT / "build/unit/datapath"),
                         help="folder for the simulator's build")
+    parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="folder of the RTL under test")
     parser.add_argument("benches", nargs="*", help="benches to run (all by default)")
     arguments = parser.parse_args()
 
@@ -70,7 +71,7 @@ def main():
         if arguments.benches and bench not in arguments.benches:
             continue
         print(f"building {bench}", flush=True)
-        if not build(bench, with_cells, build_dir):
+        if not build(bench, with_cells, build_dir, arguments.rtl):
             failures.append(f"{bench} (build)")
             continue
         for plusargs in runs:

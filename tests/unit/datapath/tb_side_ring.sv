@@ -102,6 +102,37 @@ module tb_side_ring;
     $display("%s: %0d entries checked", phase, checked);
   endtask
 
+  // Write one entry alone, then read back every entry of its group of 8
+  task automatic write_one(int address, logic [3:0] value);
+    @(negedge clk_adc);
+    write_enable = 1'b1;
+    write_bank   = 2'(address / 128);
+    write_word   = 7'(address % 128);
+    {write_valid, write_start, write_burst} = value;
+    model[address] = value;
+    @(negedge clk_adc);
+    write_enable = 1'b0;
+  endtask
+
+  task automatic check_group(int address);
+    int first;
+    first = address - address % 8;
+    for (int step = 0; step < 8 + 3; step++) begin
+      @(negedge clk_dsp);
+      if (step >= 3) begin
+        if ({word_valid, word_start, word_burst} !== model[first + step - 3]) begin
+          $error("single writes: address %0d read %b%b%02b after a write to %0d, expected %04b",
+                 first + step - 3, word_valid, word_start, word_burst, address, model[first + step - 3]);
+          errors++;
+        end
+      end
+      if (step < 8) begin
+        read_bank = 2'((first + step) / 128);
+        read_word = 7'((first + step) % 128);
+      end
+    end
+  endtask
+
   task automatic clear_ring();
     @(negedge clk_adc);
     clear = 1'b1;
@@ -131,6 +162,21 @@ module tb_side_ring;
     $display("side ring: overwrite");
     write_all(3, 1'b1);
     read_all("second pass");
+
+    $display("side ring: single writes leave the rest of their group");
+    for (int address = 0; address < 384; address++) begin
+      write_one(address, 4'b0000);
+    end
+    read_live = 1'b1;
+    read_fresh = 1'b0;
+    for (int step = 0; step < 384; step++) begin
+      int address;
+      address = (step * 173) % 384;
+      write_one(address, 4'b1111);
+      check_group(address);
+      write_one(address, 4'b0000);
+      check_group(address);
+    end
 
     if (errors == 0) begin
       $display("PASS tb_side_ring");
