@@ -13,6 +13,7 @@ include tests/pulses/pulses.mk
 include tests/mutants/mutants.mk
 -include tools/equiv.mk
 include scripts/checks.mk
+include scripts/worst_paths.mk
 include flow/power.mk
 include flow/handoff.mk
 
@@ -74,7 +75,7 @@ port-slack-bad:
 	! $(PYTHON) scripts/port_slack.py build/bad/no_timing
 
 # Own checks must fail on a bad input
-checks-bad: xcheck-bad pulses-bad check-floorplan-bad macro-libs-bad equiv-bad place-checks-bad cell-models-bad scan-shift-bad measure-bad power-sources-bad refine-mutants-bad port-slack-bad bench-bad buffer-classes-bad
+checks-bad: xcheck-bad pulses-bad check-floorplan-bad macro-libs-bad equiv-bad place-checks-bad cell-models-bad scan-shift-bad measure-bad power-sources-bad refine-mutants-bad port-slack-bad bench-bad buffer-classes-bad ring-mutants
 
 macro-libs-bad:
 	mkdir -p build/bad
@@ -142,6 +143,8 @@ signoff: macro-libs final
 	$(MAKE) --no-print-directory pulses PULSES_NETLIST=$(abspath $(SCAN_NETLIST)) CELL_MODELS='$(ROUTED_CELLS)' || status=1; \
 	$(MAKE) --no-print-directory measure MEASURE_DEF=$(FLOW_BUILD)/6_final.def || status=1; \
 	$(MAKE) --no-print-directory port-slack || status=1; \
+	$(MAKE) --no-print-directory worst-paths worst-paths-bad WORST_JOBS=6 || status=1; \
+	$(MAKE) --no-print-directory power-breakdown power-breakdown-bad || status=1; \
 	$(MAKE) --no-print-directory buffer-classes || status=1; \
 	$(MAKE) --no-print-directory refine-mutants || status=1; \
 	$(MAKE) --no-print-directory handoff handoff-bad || status=1; \
