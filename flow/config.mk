@@ -33,6 +33,9 @@ export CORE_UTILIZATION  = 54
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN       = 2.16
 export FLOOR_UTILIZATION = 0.54
+# Release 1.0's core and delay-line column, which the chip's floorplan holds
+export FLOOR_CORE_SIZE   = 211.788 108.000
+export FLOOR_DELAY_X     = 73.710
 export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export IO_CONSTRAINTS     = $(FLOW_SCRIPTS)/pins.tcl
@@ -45,6 +48,9 @@ export MAX_ROUTING_LAYER  = M7
 # Placement
 export PLACE_DENSITY          = 0.62
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# The floorplan's stock step gives every tied pin a tie cell of its own, and the core is
+# sized with them. Ties are shared once the cells are placed, so the outline stays.
+export PRE_RESIZE_TCL         = $(FLOW_SCRIPTS)/ties.tcl
 
 # Clock tree, routing and final settings
 # They stand apart, so that a change to them leaves the floorplan and placement as they are.
