@@ -222,6 +222,10 @@ foreach mux [clock_muxes] {
     [expr {[register_mean $root] - [pin_arrival [$mux findITerm A1]]}]
 }
 
+# Stitch the scan chains again, leaf by leaf, now that the leaves exist
+source $::env(FLOW_SCRIPTS)/scan_leaves.tcl
+estimate_parasitics -placement
+
 # Repair slew, setup and hold on the built tree
 set ::env(SETUP_SLACK_MARGIN) $::env(ROUTE_SETUP_MARGIN)
 repair_design_helper
