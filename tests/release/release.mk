@@ -1,0 +1,19 @@
+# Formal proofs of the release RTL against 1.0, register by register
+
+RELEASE_DIR  := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+RELEASE_ROOT := $(abspath $(RELEASE_DIR)/../..)
+
+RELEASE_GOLDEN ?= c8cb92a
+RELEASE_BUILD  ?= $(RELEASE_ROOT)/build/release_proof
+RELEASE_UNITS  ?= cfo_side_ring cfo_burst_table cfo_ingress cfo_derotator cfo_read_align cfo_phasor
+RELEASE_RUN     = python3 $(RELEASE_ROOT)/tests/release/run.py --release $(RELEASE_GOLDEN)
+
+.PHONY: release-proof release-proof-bad
+
+# Prove every output and every register pair of each changed unit equal to 1.0
+release-proof:
+	$(RELEASE_RUN) $(addprefix --unit ,$(RELEASE_UNITS)) --build $(RELEASE_BUILD)/proof
+
+# Pass only when the proof fails on a side ring whose word 5 flags load on word 4
+release-proof-bad:
+	$(RELEASE_RUN) --bad --build $(RELEASE_BUILD)/bad
