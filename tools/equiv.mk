@@ -57,3 +57,23 @@ equiv-refine:
 # Pass only when mutant 105, which changes ram_read_enable_b, is found to differ
 equiv-refine-bad:
 	$(equiv_refine) --mutant 105 --expect-difference --work $(EQUIV_BUILD)/refine/bad
+
+# Equivalence of the working tree's RTL with release 1.0, unit by unit
+# The golden RTL is read from git; each unit is synthesized alone, the top by synth.tcl.
+EQUIV_RELEASE_GOLDEN    ?= c8cb92a
+EQUIV_RELEASE_UNITS     ?= cfo_side_ring cfo_burst_table cfo_ingress cfo_derotator cfo_read_align cfo_phasor vologda_cfo
+EQUIV_RELEASE_REGISTERS ?= free
+EQUIV_RELEASE_THREADS   ?= 4
+EQUIV_RELEASE_WALL      ?= 1800
+equiv_release = $(EQUIV_PYTHON) $(equiv_dir)/equiv_release.py --release $(EQUIV_RELEASE_GOLDEN) \
+  --threads $(EQUIV_RELEASE_THREADS) --wall $(EQUIV_RELEASE_WALL) $(equiv_exes)
+
+.PHONY: equiv-release equiv-release-bad
+
+equiv-release:
+	$(equiv_release) $(addprefix --unit ,$(EQUIV_RELEASE_UNITS)) --registers $(EQUIV_RELEASE_REGISTERS) \
+	  --work $(EQUIV_BUILD)/release
+
+# Pass only when a side ring whose word 5 flags load on word 4 is found to differ
+equiv-release-bad:
+	$(equiv_release) --bad --work $(EQUIV_BUILD)/release_bad
