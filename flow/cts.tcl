@@ -229,7 +229,15 @@ estimate_parasitics -placement
 # Repair slew, setup and hold on the built tree
 set ::env(SETUP_SLACK_MARGIN) $::env(ROUTE_SETUP_MARGIN)
 repair_design_helper
-repair_timing_helper
+repair_timing_helper -setup
+
+# Repair hold with the kit's hold buffers too
+# The flow bars the fractional-drive cells, HB*xp67 among them, for congestion. Without
+# them hold repair pads with BUFx2 and BUFx4, which give about half the delay per area.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
 set shift_parasitics -placement
 source $::env(FLOW_SCRIPTS)/shift_hold.tcl
 detailed_placement

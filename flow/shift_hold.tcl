@@ -70,7 +70,13 @@ set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] 1
 }
+
+# Let hold repair use the kit's hold buffers, as after the clock tree
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_dont_use $delay_cells
+
 set added 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![dict exists $before [$inst getName]]} {
