@@ -73,7 +73,8 @@ proc pin_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Record each chain's head net, tail pin and domain
+# Record each chain's head net, tail pin, domain and length
+# Each port keeps its chain's length, which the scan shift check takes from the placement log.
 set scan_in [bus_ports scan_in]
 set scan_out [bus_ports scan_out]
 set ports_of [dict create]
@@ -83,8 +84,12 @@ foreach input $scan_in output $scan_out {
   if {$first eq "" || $tail eq ""} {
     error "scan_leaves: [$input getName] or [$output getName] reaches no chain"
   }
+  set length 0
+  for {set link $first} {$link ne ""} {incr length} {
+    set link [first_scan_input [output_net [[$link getInst] findITerm QN]]]
+  }
   set domain [clock_domain [$first getInst]]
-  dict lappend ports_of $domain [list [$first getNet] $tail]
+  dict lappend ports_of $domain [list [$first getNet] $tail $length]
 }
 
 # Take every scan input off its link
@@ -207,9 +212,14 @@ dict for {domain members} $flops {
     lappend chains [list $x $order]
   }
 
-  # Join the chains to the domain's ports from west to east
-  foreach chain [lsort -integer -index 0 $chains] port $ports {
-    lassign $port head tail
+  # Join the chains from west to east to the first free port of the same length
+  foreach chain [lsort -integer -index 0 $chains] {
+    set index [lsearch -exact -integer -index 2 $ports [llength [lindex $chain 1]]]
+    if {$index < 0} {
+      error "scan_leaves: no $domain port had a chain of [llength [lindex $chain 1]] flops"
+    }
+    lassign [lindex $ports $index] head tail
+    set ports [lreplace $ports $index $index]
     set net $head
     set previous ""
     foreach inst [lindex $chain 1] {
