@@ -22,6 +22,9 @@ export SETUP_SLACK_MARGIN     = 0
 # from it, since the floorplan's own repair reads that variable too and would then size
 # the core on upsized cells.
 export ROUTE_SETUP_MARGIN     = 20
+# Repair slew 10% inside the limit. The scan_en tree's inverters read up to 5% over
+# the 320 ps limit at SS with sign-off's parasitics when repaired to the limit itself.
+export SLEW_MARGIN            = 10
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route.tcl

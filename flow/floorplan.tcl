@@ -86,6 +86,16 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set taps [expr {2 * $pieces + $rows * $core_width / 75.0}]
   set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
 }
+
+# Keep the signed-off outline where one is given
+# The chip's floorplan holds the block's outline, so a derivative release keeps it
+# even where its own cell area would size the core differently.
+if {[info exists ::env(FLOOR_CORE_SIZE)] && $::env(FLOOR_CORE_SIZE) ne ""} {
+  lassign $::env(FLOOR_CORE_SIZE) core_width core_height
+  set rows [expr {int(round($core_height / $row_height))}]
+  set pieces [expr {$rows + ([dict get $cuts N] + [dict get $cuts S]) * $band_rows}]
+  set taps [expr {2 * $pieces + $rows * $core_width / 75.0}]
+}
 set core_lx $margin
 set core_ly $margin
 set core_ux [expr {$margin + $core_width}]
@@ -133,6 +143,9 @@ set bin_area [expr {2 * $macro_width * $bin_height}]
 set free_width [expr {$core_width - $span}]
 set delay_lx [expr {$core_lx + $free_width * ($west_area + $bin_area) / ($west_area + $bin_area + $east_area)}]
 set delay_lx [expr {$site_width * round($delay_lx / $site_width)}]
+if {[info exists ::env(FLOOR_DELAY_X)] && $::env(FLOOR_DELAY_X) ne ""} {
+  set delay_lx $::env(FLOOR_DELAY_X)
+}
 set north_y [expr {$core_uy - $delay_height}]
 puts "floorplan: delay line from $delay_lx um, west logic [format %.0f $west_area] um2, east [format %.0f $east_area] um2"
 
