@@ -968,15 +968,13 @@ where nothing of its group loads costs power but never changes a value.
      - 1
      - 32
      - ``rst``, or a start word
-   * - Read-side counters ``DSP_BURSTS`` (derotator) and ``DSP_SLIPS`` (read
-       alignment)
-     - 2
-     - 32
-     - ``rst``, or the counter's own increment
-   * - Phasor step (``cfo_phasor``)
-     - 1
-     - 18
-     - a start word on the read side
+
+All gated groups are on clk_adc. A trial that also gated ``DSP_BURSTS``,
+``DSP_SLIPS`` and the phasor step on clk_dsp (50 flip-flops, about 0.07 mW)
+led the tree builder to balance the whole clk_dsp tree against those three
+gates, which took its buffers from about 60 to between 110 and 140 and its
+insertion delay from 240 to 272 ps, for about 0.8 mW more clock power
+(runs/2026-12-23_release_1_1.rst). clk_dsp therefore has no new gate.
 
 The four descriptors share one gate, because sign-off's register check reads an
 array that is written on several clocks as a memory, which it cannot map.
@@ -986,7 +984,7 @@ entries in each bank.
 The ring writes one word every clk_adc cycle while the write side runs, so
 exactly one of its 48 gates is open in such a cycle, and each group is clocked
 in 8 of the 384 cycles of a turn of the ring. In the 1.0 layout these
-flip-flops took about 2.5 mW of clock-pin power under the workload and 0.9 pF of
+flip-flops took about 2.4 mW of clock-pin power under the workload and 0.9 pF of
 clock-tree load, against about 0.86 uW and 2.2 fF for each gate.
 
 Every gated group uses ``cfo_clock_gate`` with ``scan_en`` on its test enable,

@@ -2,7 +2,6 @@
 
 module cfo_derotator (
   input  logic         clk,
-  input  logic         scan_en,
   input  logic         rst,
   input  logic         aligned,
 
@@ -78,17 +77,7 @@ module cfo_derotator (
     dsp_tag   <= send_valid ? send_tag : '0;
   end
 
-  // Count on a clock that runs only at sent start words
-  logic count_clk;
-
-  cfo_clock_gate u_count_gate (
-    .clk         (clk),
-    .enable      (rst || (send_valid && send_start)),
-    .test_enable (scan_en),
-    .gated_clk   (count_clk)
-  );
-
-  always_ff @(posedge count_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       burst_count <= '0;
     end else if (send_valid && send_start) begin

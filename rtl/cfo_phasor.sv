@@ -2,7 +2,6 @@
 
 module cfo_phasor (
   input  logic        clk,
-  input  logic        scan_en,
   input  logic        start,
   input  logic [17:0] burst_inc,
   input  logic [1:0]  burst_status,
@@ -30,25 +29,10 @@ module cfo_phasor (
 
   always_ff @(posedge clk) begin
     if (start) begin
+      phase_step <= usable ? burst_inc : '0;
       base_phase <= 20'd512;
     end else begin
       base_phase <= base_phase + {phase_step[16:0], 3'b000};
-    end
-  end
-
-  // Load the step on a clock that runs only at start words
-  logic step_clk;
-
-  cfo_clock_gate u_step_gate (
-    .clk         (clk),
-    .enable      (start),
-    .test_enable (scan_en),
-    .gated_clk   (step_clk)
-  );
-
-  always_ff @(posedge step_clk) begin
-    if (start) begin
-      phase_step <= usable ? burst_inc : '0;
     end
   end
 

@@ -8,7 +8,6 @@ module cfo_read_align (
   output logic [6:0]  write_word,
 
   input  logic        clk_dsp,
-  input  logic        scan_en,
   input  logic        rst_dsp,
   output logic [1:0]  read_bank,
   output logic [6:0]  read_word,
@@ -183,17 +182,7 @@ module cfo_read_align (
     end
   end
 
-  // Count on a clock that runs only at slips
-  logic count_clk;
-
-  cfo_clock_gate u_count_gate (
-    .clk         (clk_dsp),
-    .enable      (rst_dsp || slip),
-    .test_enable (scan_en),
-    .gated_clk   (count_clk)
-  );
-
-  always_ff @(posedge count_clk) begin
+  always_ff @(posedge clk_dsp) begin
     if (rst_dsp) begin
       slip_count <= '0;
     end else if (slip) begin

@@ -256,7 +256,6 @@ module vologda_cfo #(
     .write_bank (write_bank),
     .write_word (write_word),
     .clk_dsp    (clk_dsp_g),
-    .scan_en    (scan_en),
     .rst_dsp    (rst_dsp),
     .read_bank  (read_bank),
     .read_word  (read_word),
@@ -318,7 +317,6 @@ module vologda_cfo #(
 
   cfo_phasor u_phasor (
     .clk             (clk_dsp_g),
-    .scan_en         (scan_en),
     .start           (ring_start_word),
     .burst_inc       (burst_inc),
     .burst_status    (burst_status),
@@ -331,7 +329,6 @@ module vologda_cfo #(
 
   cfo_derotator u_derotator (
     .clk           (clk_dsp_g),
-    .scan_en       (scan_en),
     .rst           (rst_dsp),
     .aligned       (dsp_aligned),
     .word_data     (ring_data),

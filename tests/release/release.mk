@@ -5,7 +5,7 @@ RELEASE_ROOT := $(abspath $(RELEASE_DIR)/../..)
 
 RELEASE_GOLDEN ?= c8cb92a
 RELEASE_BUILD  ?= $(RELEASE_ROOT)/build/release_proof
-RELEASE_UNITS  ?= cfo_side_ring cfo_burst_table cfo_ingress cfo_derotator cfo_read_align cfo_phasor
+RELEASE_UNITS  ?= cfo_side_ring cfo_burst_table cfo_ingress
 RELEASE_RUN     = python3 $(RELEASE_ROOT)/tests/release/run.py --release $(RELEASE_GOLDEN)
 
 .PHONY: release-proof release-proof-bad

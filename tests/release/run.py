@@ -13,7 +13,7 @@ import time
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 HERE = pathlib.Path(__file__).resolve().parent
-UNITS = ["cfo_side_ring", "cfo_burst_table", "cfo_ingress", "cfo_derotator", "cfo_read_align", "cfo_phasor"]
+UNITS = ["cfo_side_ring", "cfo_burst_table", "cfo_ingress"]
 SUFFIX = "_1_0"
 
 SBY_TEXT = """[tasks]

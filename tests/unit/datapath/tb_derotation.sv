@@ -38,7 +38,6 @@ module tb_derotation;
 
   cfo_phasor u_phasor (
     .clk             (clk),
-    .scan_en         (1'b0),
     .start           (phasor_start),
     .burst_inc       (burst_inc),
     .burst_status    (burst_status),
@@ -51,7 +50,6 @@ module tb_derotation;
 
   cfo_derotator u_derotator (
     .clk           (clk),
-    .scan_en       (1'b0),
     .rst           (rst),
     .aligned       (1'b1),
     .word_data     (word_data),

@@ -48,7 +48,6 @@ module tb_read_align;
     .write_bank (write_bank),
     .write_word (write_word),
     .clk_dsp    (clk_dsp),
-    .scan_en    (1'b0),
     .rst_dsp    (rst_dsp),
     .read_bank  (read_bank),
     .read_word  (read_word),
