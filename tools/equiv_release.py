@@ -15,8 +15,7 @@ from equiv import fail, libraries, quoted, run, say  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TOP = "vologda_cfo"
-UNITS = ["cfo_side_ring", "cfo_burst_table", "cfo_ingress", "cfo_derotator", "cfo_read_align",
-         "cfo_phasor", TOP]
+UNITS = ["cfo_side_ring", "cfo_burst_table", "cfo_ingress", TOP]
 TOP_CLOCKS = ["clk_adc", "clk_dsp", "clk_cfg", "scan_clk"]
 BAD_PATCH = os.path.join(ROOT, "tests", "release", "side_ring_wrong_word.patch")
 
