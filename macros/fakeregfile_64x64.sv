@@ -30,10 +30,16 @@ module fakeregfile_64x64 (
   // Stop on a read of the word being written
   // Both ports share one clock in this design. The check starts at the first edge with
   // both ports idle, because the enables hold power-up values until the reset reaches them.
+  // A scan shift moves arbitrary values through the port registers, so the shift check
+  // turns it off with +shift_only.
+  logic ports_checked;
+
+  initial ports_checked = !$test$plusargs("shift_only");
+
   always_ff @(posedge rclk) begin
     if (!ren_in && !wen_in)
       ports_settled <= 1'b1;
-    if (ports_settled && ren_in && wen_in && raddr_in == waddr_in)
+    if (ports_checked && ports_settled && ren_in && wen_in && raddr_in == waddr_in)
       $error("read and write of word %0d in the same cycle", raddr_in);
   end
 

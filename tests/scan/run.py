@@ -209,7 +209,7 @@ def main():
                "--netlist", str(simulated), "--timeout", str(arguments.timeout),
                "--set", f"SCAN_CHAINS={chains}",
                "--expect", "fail" if arguments.damage else "pass",
-               f"+chains={table.resolve()}"]
+               f"+chains={table.resolve()}", "+shift_only"]
     result = subprocess.run(command).returncode
     if result == 0 and faults and not arguments.damage:
         print(f"scan: FAIL ({faults} chains differ from the stitching report)")
