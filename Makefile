@@ -11,6 +11,7 @@ include flow/flow.mk
 include tests/xcheck/xcheck.mk
 include tests/pulses/pulses.mk
 include tests/mutants/mutants.mk
+include tests/release/release.mk
 -include tools/equiv.mk
 include scripts/checks.mk
 include scripts/worst_paths.mk
@@ -133,10 +134,12 @@ runs-pictures: $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/6_final.def
 
 # The whole sign-off run on the routed design, then the own checks on the routed netlist and the hand-off views
 # Every step runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 ROUTED_CELLS = $(abspath $(CELL_FILES))
 signoff: macro-libs final
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/vologda_cfo || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/vologda_cfo || status=1; \
 	rm -f $(SCAN_NETLIST); \
 	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(FLOW_BUILD)/6_final.def SCAN_BUILD=build/scan_final || status=1; \
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(abspath $(SCAN_NETLIST)) CELL_MODELS='$(ROUTED_CELLS)' || status=1; \
@@ -147,6 +150,7 @@ signoff: macro-libs final
 	$(MAKE) --no-print-directory power-breakdown power-breakdown-bad || status=1; \
 	$(MAKE) --no-print-directory buffer-classes || status=1; \
 	$(MAKE) --no-print-directory refine-mutants || status=1; \
+	$(MAKE) --no-print-directory release-proof || status=1; \
 	$(MAKE) --no-print-directory handoff handoff-bad || status=1; \
 	rm -f $(SCAN_NETLIST); \
 	exit $$status
