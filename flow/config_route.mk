@@ -13,8 +13,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts.tcl
 # Clock the macros this much before the mean of their branch's registers at SS (ps).
 export MACRO_CLOCK_OFFSET     = 30
-# Sign-off read input hold at FF about 7 ps worse than the routed flow.
-export HOLD_SLACK_MARGIN      = 12
+# Sign-off read input hold at FF about 7 ps worse than the routed flow, and with the
+# kit's hold cells the repair lands close to its margin (+5.7 ps at FF in shift at 12).
+export HOLD_SLACK_MARGIN      = 16
 export SETUP_SLACK_MARGIN     = 0
 # Repair setup after the clock tree with 20 ps to spare, because a rerun of repair and
 # routing moves single paths by up to 30 ps at SS and the flow's last report reads 5 to
