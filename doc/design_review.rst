@@ -6,7 +6,10 @@ work. Each is a concrete case worked through the plan, and the plan was fixed
 as the table says. Cases C1 to C4 come from a second review of the plan
 against the requirements, and their fixes are in the Vologda-CFO
 specification and interface. D1 is a fault in the plan's fix for R9 that the
-design work found.
+design work found. G1 and G2 come from the review of the clock gates of release
+1.1 (Vologda-CFO specification, section Gated groups), which was given the
+requirements and the changed plan alone and worked its cases by hand from the
+plan and the kit's Liberty, and D2 from the design work on them.
 
 The last column names the test or run that covers each finding. A bench run is
 a run of the top-level testbench, named by its ``+test`` value, and a check is
@@ -240,9 +243,62 @@ a layout or power run.
        through every chain of the placed and the routed netlist (``make
        scan-shift``). The capture-pulse check on the routed netlist (``make
        signoff``), which passed.
+   * - G1
+     - The plan did not say that the clear empties a descriptor's count of
+       bursts in flight. Read as a control register reset by ``rst``, the
+       count would sit behind a gate that no event opens during the reset, so
+       a burst accepted before rst_adc_n, whose result never came, would
+       leave the count at 1. The next burst on that descriptor would count 2,
+       its result would not land, and one burst in four would then lose its
+       estimate.
+     - serious
+     - The clear empties the counts (specification, section Resets, step 3),
+       as the RTL of release 1.0 already did. The descriptor gate opens on
+       the clear, so the clear reaches the counts.
+     - The equivalence proof of release 1.1 against 1.0, which pairs every
+       register and so shows the counts' next state unchanged
+       (runs/2026-12-23_equivalence_1_1.rst). Bench run reset_adc. ``make
+       xcheck`` on the RTL and on the routed netlist.
+   * - G2
+     - A gate at the leaf delays its flip-flops by the gate's own 36 to 51 ps
+       at SS. Balanced against the rest, clk_adc's 299.9 ps insertion delay
+       would reach about 351 ps against the 350 ps limit, and unbalanced, the
+       skew about 83 ps against 80 ps. The clock budget table still gave the
+       figures of release 1.0.
+     - serious
+     - The gates are swapped to SLVT and kept to about 32 flip-flops each,
+       except the completion gate (62). The tree builder balances the gated
+       branches, and the budget table gives the figures of the 1.1 layout.
+       The three gates first planned on clk_dsp are left out, because the
+       balancing against them cost about 0.8 mW of tree power and 32 ps of
+       insertion delay there.
+     - ``make measure`` on the 1.1 layout: at SS the clk_adc registers arrive
+       at most 290.5 ps from the pin and the latest clock pin, a delay-line
+       write clock, at 323.5 ps, and clk_dsp at 233.4 ps; skew 36.7 and
+       31.2 ps. Sign-off's clock, skew and slack checks on the routed
+       design.
+   * - D2
+     - Sign-off's register check read an array of registers written on
+       several gated clocks (the ring's burst numbers, the four descriptors)
+       as a memory that it could not map, and failed. The same memories kept
+       the mutant check from proving any survivor changeless.
+     - serious
+     - The four descriptors share one gate, the ring's burst numbers are a
+       packed array in each bank, and each ring word's write is decoded once
+       for all its flags.
+     - Sign-off's register and mutant checks on release 1.1
+       (runs/2026-12-23_release_1_1.rst).
 
 With the head window counted in cycles (C1), the failing case of R2 cannot
 arise, because the head always completes N/8 cycles after its start word and
 the estimator's latency no longer depends on the gaps. The R2 test still
 stands, and any change that made the estimator's busy time depend on the gaps
 again would fail it.
+
+The review of release 1.1 also worked these cases through the changed plan and
+found no fault in them: the enables' setup at SS (about 270 ps of slack in the
+worst ring case, worked by hand), shift and capture through the gates, scan_en
+changing under the tester protocol, each reset alone in mid-traffic, the
+ring's writes at its wrap and at the bank edges, the clk_dsp reads of a group
+that is being written, the burst table's start and result events in one
+cycle, and the counters' register-port reads.

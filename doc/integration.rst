@@ -8,9 +8,11 @@ east edge on clk_dsp 390 clk_dsp cycles later, with a register port and the
 test pins on its south edge.
 
 The block is signed off: a whole sign-off run on the routed design of release
-1.0 gave SIGNOFF PASS with nothing pending, and the project's own checks on
-the routed netlist passed (runs/2026-12-22_release.rst). The figures in these
-notes come from that run unless another run is named. Figures that rest on the
+1.1 from a clean checkout gave SIGNOFF PASS, and the project's own checks on
+the routed netlist passed (runs/2026-12-23_release_1_1.rst). The figures in
+these notes come from that run unless another run is named. Release 1.1 keeps
+the outline, the pins and their layers, and the macro places and orientations
+of release 1.0, so a chip floorplan made for 1.0 takes it unchanged. Figures that rest on the
 register-file macros' single typical timing view or on their estimated power
 are marked as estimates.
 
@@ -64,31 +66,33 @@ clock pin's insertion delay.
    * - ``adc_*``
      - west
      - input delay 360 ps against clk_adc
-     - +111.8 ps
-     - +55.1 ps, +20.6 ps
+     - +167.7 ps
+     - +32.6 ps, +9.7 ps
    * - ``dsp_*``
      - east
      - output delay 400 ps against clk_dsp
-     - +145.4 ps
-     - +123.6 ps, +56.7 ps
+     - +160.2 ps
+     - +121.9 ps, +52.8 ps
    * - ``cfg_*`` inputs
      - south
      - input delay 4.5 ns against clk_cfg
-     - +4,721 ps
-     - +182.3 ps, +80.7 ps
+     - +4,728 ps
+     - +53.2 ps, +17.7 ps
    * - ``cfg_*`` outputs
      - south
      - output delay 4.5 ns against clk_cfg
-     - +5,272 ps
-     - +135.7 ps, +61.1 ps
+     - +5,230 ps
+     - +155.6 ps, +69.5 ps
    * - ``scan_in``, ``scan_out``
      - south
      - 4.5 ns each way against scan_clk, shift mode only
      -
      -
 
-The port slacks are the worst of func and capture, read from the sign-off
-run's timing tables by ``make port-slack``. The resets and ``test_capture``
+The port slacks are the worst of func and capture, by clock and class, from
+``make worst-paths`` on the routed design with sign-off's parasitics. In shift
+mode, against scan_clk, the west inputs hold +7.6 ps at FF and the register
+port's inputs +3.8 ps at SS. The resets and ``test_capture``
 are timed by a bound of one period of the clock that takes them, and
 ``test_mode`` and ``scan_en`` are static in every mode.
 
@@ -136,10 +140,11 @@ latency after a forward slip was 389 cycles in the testbench's slip run
 
 Sign-off applies a derate of 5% for on-chip variation (0.95 early, 1.05 late)
 and 10% on the register-file macros, whose only timing view is typical. The
-insertion delay from the clock pin, controller included, is 299.9 ps on
-clk_adc and 238.6 ps on clk_dsp at SS, within the specification's 350 ps, and
-the skew among the registers of each fast domain is at most 32.0 ps and
-42.4 ps (``make measure``).
+insertion delay from the clock pin, controller included, is 323.5 ps on
+clk_adc (at a delay-line write clock, with the registers at most 290.5 ps)
+and 233.4 ps on clk_dsp at SS, within the specification's 350 ps, and the
+skew among the registers of each fast domain is at most 36.7 ps and 31.2 ps
+(``make measure``).
 
 Resets
 ------
@@ -200,7 +205,8 @@ interface, section Tester protocol:
   for at least 20 ns before the next.
 
 There are 40 chains, ``scan_in[39:0]`` to ``scan_out[39:0]``, stitched by
-location after global placement. Each lies within one clock domain. The chains
+location after global placement and again leaf by leaf after the clock tree.
+Each lies within one clock domain. The chains
 invert, because the library's scan flip-flop has only an inverted output, so
 compare the shifted data with the number of inversions along each chain.
 
@@ -234,8 +240,10 @@ Power
 
 The block has one supply (VDD, 0.7 V typical) and one ground (VSS). Under the
 testbench's workload run (16 samples a cycle at 1.25 GHz in both fast domains,
-with the estimator clock-gated between bursts) sign-off's power check reads
-56.4 mW at the typical corner, func mode. Of that, 24.7 mW are the register-file
+with the estimator clock-gated between bursts and the side ring, burst table
+and ingress counters clocked only when written) sign-off's power check reads
+52.3 mW at the typical corner, func mode, against 56.4 mW for release 1.0. Of
+that, 24.7 mW are the register-file
 macros, taken from the specification's estimates of 2.5 mW per delay-line
 macro and 1.0 mW per bin macro, because the macros have no characterized
 power. The activity comes from a simulation without cell delays, so glitch
@@ -261,13 +269,13 @@ block.
      - Limit
      - Share of the limit used
    * - VDD
-     - 1.02% (7.1 mV)
+     - 1.10% (7.7 mV)
      - 3%
-     - 34%
+     - 37%
    * - VSS
-     - 1.24% (8.7 mV)
+     - 1.15% (8.0 mV)
      - 3%
-     - 41%
+     - 38%
 
 The 3% per rail is the block's own share of the drop, from the bump pads down
 to its cells. The drop in the bumps, package and board adds to it and must fit
@@ -323,8 +331,10 @@ Read the model of the corner that you time (SS for setup, SS and FF for
 hold), and count your own drivers and loads. The models carry the block's
 internal clock latency in their arcs, so give the block's clock pins your
 clock with no extra latency, and balance your own launching and capturing
-registers to the block's budget reference register. Its clock arrives at
-these times, measured from a clock pin driven by BUFx2_ASAP7_75t_R:
+registers to the block's budget reference register. On the layout of
+release 1.0 its clock arrived at these times, measured from a clock pin driven
+by BUFx2_ASAP7_75t_R. They were not measured again on release 1.1, whose
+clock trees differ, so take the latency from the 1.1 models themselves:
 
 .. list-table::
    :header-rows: 1
@@ -350,10 +360,10 @@ these times, measured from a clock pin driven by BUFx2_ASAP7_75t_R:
 Read at the chip level in OpenSTA with the specification's budgets, each
 model gives the worst setup and hold slack of ``adc_*``, ``dsp_*`` and
 ``cfg_*`` within 5 ps above and 10 ps below the block's own timing at that
-corner, and ``make handoff`` checks this at every build. In the release run
-the largest differences were +2.7 ps and -8.0 ps, both on ``dsp_*`` at SS
-(runs/2026-12-22_release.rst, and runs/2026-12-22_timing_models.rst for the
-method). A
+corner, and ``make handoff`` checks this at every build. In the release 1.1
+run the largest differences were +2.2 ps on ``cfg_*`` outputs and -2.5 ps on
+``dsp_*`` hold, both at SS (runs/2026-12-23_release_1_1.rst, and
+runs/2026-12-22_timing_models.rst for the method). A
 model may read less slack than the block, because the block credits clock
 reconvergence between its reference register and its port registers, which
 your registers can't share. The models hold no shift or capture timing: time
@@ -373,7 +383,7 @@ untimed. The SDC files therefore hold no clock gate pin high. In func mode
 ``test_mode`` is held low only at the shared select of the clock muxes, not at
 the port, because a low ``test_mode`` holds both clock controllers' gates
 open. In shift mode ``scan_en`` is held high at its other loads, and the test
-enables of the clock gates (9 in release 1.0) are left free. Each of these
+enables of the clock gates (9 in release 1.0, 60 in release 1.1) are left free. Each of these
 case values keeps the reason from the block's constraints, followed by the
 reason for the move. A free enable adds only the gate's enable check, which
 in func mode reads the same slack as in capture. If your chip-level
@@ -391,7 +401,10 @@ missing. ``make handoff-bad`` shows it failing on a func SDC that holds
 ``scan_en`` high at the port, and on an SDC with a line that is no command.
 The counts below come from ``make handoff`` at commit 956257e on the routed
 database of release 1.0. Those of the release 1.0 SDC files come from the same
-check, run by hand on the files that the release delivered.
+check, run by hand on the files that the release delivered. On the routed
+database of release 1.1, ``make handoff`` in the clean checkout found every
+one of the 11,315 register clock pins clocked in each of the three modes
+(runs/excerpts/own_checks_release_1_1.txt).
 
 .. list-table::
    :header-rows: 1

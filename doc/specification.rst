@@ -595,7 +595,8 @@ points above 54%.
 
 The routed design of release 1.0 holds 64,189 instances, 11 of them macros,
 with 56.2% of the core filled by cells, taps and macros (sign-off's placement
-figures, runs/2026-12-22_release.rst). The outline that the floorplan gives at
+figures, runs/2026-12-22_release.rst). Release 1.1 holds 61,680 instances and
+9,589.1 um2 of standard cells in the same outline, at 55.5% (runs/2026-12-23_release_1_1.rst). The outline that the floorplan gives at
 54% joined the limits at RTL freeze as a goal of at most 24,300 um2 of die
 area:
 
@@ -824,15 +825,14 @@ a clock tree, read 0.97% on VDD and 1.30% on VSS at the same activity (power
 run 2). All these figures are estimates.
 
 The drop that counts is that of sign-off's ir check on the routed design with
-the workload's activity. For release 1.0 it read 1.02% (7.1 mV) on VDD and
-1.24% (8.7 mV) on VSS, so 1.8 points of the limit are left
-(runs/2026-12-22_release.rst). Both worst points lie at clock buffers in the
-band between the macro rows, at (133.8, 51.6) um on VDD and (151.3, 65.3) um
-on VSS. Like every figure above, these rest on the macro power estimates.
-Sign-off's power check read 56.4 mW on the workload run at the typical corner,
-of which 24.7 mW are the macros and 31.8 mW the logic, about 2.5 W/mm2 over
-the core, so the logic draws about half the 63.2 mW at which the grid was
-judged.
+the workload's activity. For release 1.1 it read 1.10% (7.7 mV) on VDD, at
+the clk_dsp tree's root buffer at (161.8, 58.6) um, and 1.15% (8.0 mV) on VSS,
+at a repair buffer at (136.2, 21.6) um, so 1.85 points of the limit are left
+(runs/2026-12-23_release_1_1.rst). Release 1.0 read 1.02% and 1.24%. Like
+every figure above, these rest on the macro power estimates. Sign-off's power
+check read 52.3 mW on the workload run at the typical corner, of which
+24.7 mW are the macros and 27.7 mW the logic, so the logic draws less than
+half the 63.2 mW at which the grid was judged.
 
 Macro power
 ~~~~~~~~~~~
@@ -908,14 +908,22 @@ macros on the estimator's gated branch of clk_adc.
      - 250 ps
      - 177 to 203 ps
      - 119 to 138 ps
-   * - Insertion delay from the pin (limit 350 ps)
+   * - Insertion delay from the pin (limit 350 ps), release 1.1
      - 340 ps
-     - 299.9 ps
-     - 238.6 ps
-   * - Register skew within the domain (limit)
+     - 323.5 ps (290.5 ps at the registers)
+     - 233.4 ps
+   * - Register skew within the domain (limit), release 1.1
      - 80 ps
-     - 32.0 ps
-     - 42.4 ps
+     - 31.3 ps (36.7 ps at FF)
+     - 30.6 ps (31.2 ps at FF)
+
+In release 1.1 the latest clk_adc clock pin is the write clock of the
+delay-line macro of slice 1, bank 0, which the flow hangs on a second-level
+net 109 um away, because no leaf net near the north macro row arrives 20 ps
+before its target. That pin is 33 ps later than the latest register and 3.5
+ps over the 320 ps that release 1.1 aims at (section Macro hold). In release
+1.0 the figures were 299.9 and 238.6 ps of insertion delay and 32.0 and 42.4
+ps of skew.
 
 The AO22 mux alone is about 50 ps, so the controller part is met only with
 SLVT cells and the strongest clock gate. The flow also hangs each
@@ -924,13 +932,12 @@ controller's own flip-flops, and drives each tree from a buffer beside its
 mux, so that the mux never drives a long branch. Before that, the tree builder
 hung the estimator's gate straight on the clk_adc mux, which then drove 61 um
 of wire, and the clk_adc controller took 97 to 114 ps. The controller and tree
-figures come from the clock-controller run c4 (runs/2026-12-22_worst_paths.rst),
-whose layout the release rebuilds unchanged. The insertion delay and skew come
-from ``make measure`` on the clock-tree layout, at SS and FF with the derates
-off. The macro clock pins are left out of the skew, because they are clocked
-early on purpose (section Macro hold). Sign-off's own skew among the port
-registers at SS is 15 ps on clk_adc and 3 ps on clk_dsp, against its bar of
-40 ps.
+figures come from the clock-controller run c4 of release 1.0
+(runs/2026-12-22_worst_paths.rst) and were not measured again for 1.1. The
+insertion delay and skew come from ``make measure`` on the clock-tree layout
+of release 1.1 (runs/2026-12-23_release_1_1.rst), at SS and FF with the
+derates off. The macro clock pins are left out of the skew, because they are
+clocked early on purpose (section Macro hold).
 
 Gated groups
 ~~~~~~~~~~~~
@@ -1038,7 +1045,10 @@ controllers' gate, whose test enable is tied low (see Clocking).
 Each chain stays within one clock domain and holds at most about 400
 flip-flops. The flow shares the K chains of the top's ``SCAN_CHAINS``
 (Vologda-CFO interface, section Ports) between the domains by flip-flop count
-and stitches them by location after global placement. In the first placement
+and stitches them by location after global placement. Once the clock tree
+stands, each domain's chains are stitched again leaf by leaf with the same
+lengths, so that a shift link stays on one leaf buffer where it can (97% of
+the links in release 1.1) and is less often skewed against its hold. In the first placement
 (runs/2026-12-22_first_placement.rst) 11,250 scan flip-flops form 28 chains on
 clk_adc (281 or 282 flip-flops), 11 on clk_dsp (288 or 289) and one on clk_cfg
 (180), so a shift through the longest chain takes 2.9 us at 100 MHz.
@@ -1140,14 +1150,21 @@ prints the figures that the limits judge. You run each check below with
 Open items of the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's mutant check catches 30 of 30 mutants in all modules and
-18 of 20 in the control logic (runs/2026-12-22_mutants.rst). Mutants
-94 and 103 survive. Each loads a refinement register (``b_re`` or
+On the RTL of release 1.1, sign-off's mutant check catches 30 of 30 mutants in
+all modules and 16 of 20 in the control logic, after its own proof has set
+aside the gate-enable mutants that change no output
+(runs/2026-12-23_release_1_1.rst). Mutants 95 and 106 of that draw are 94 and
+103 of release 1.0's. Each loads a refinement register (``b_re`` or
 ``denominator_zero``) in every cycle instead of at its step, and
 ``make refine-mutants`` proves that neither changes an output of
-``cfo_refine``, so no test can catch them. Mutant 105, which read bin macro B
-while the refinement was idle, is caught by the bin macro model's check of a
-read that meets a write.
+``cfo_refine``, so no test can catch them. Mutants 91 and 110 load one flag of
+a ring word when another word of its group is written. The testbench writes
+the ring in address order, so the next word overwrites the flag with an equal
+value, and the testbench cannot see them. The datapath unit bench writes
+single words and reads back the rest of their group, and ``make
+ring-mutants`` shows it failing on both. Release 1.0's mutant 105, which read
+bin macro B while the refinement was idle, is caught by the bin macro model's
+check of a read that meets a write.
 
 Changes since the plan review
 -----------------------------

@@ -299,3 +299,29 @@ Open
   them) and the own checks (scan shift, pulses, four-state, equivalence) have
   not run on the changed layout.
 * The specification's clock budget still gives the figures of c0.
+
+Figures from ``make worst-paths``
+---------------------------------
+
+The sessions above were run by hand, and their scripts were not kept.
+``make worst-paths`` (scripts/worst_paths.tcl and worst_paths.py, commit
+964d0d4) now times the routed design with sign-off's parasitics, one mode and
+corner a session, and gives the worst path of each clock and class. It fails
+unless its worst setup and hold per mode and corner equal sign-off's tables to
+1 ps. On the release 1.0 layout (cd8eda4's clean checkout) it equals them to
+under 0.001 ps, and it gives, at SS in func::
+
+    func  SS  setup  clk_adc  register_to_register  +40.8   ...g_stage[2]...cos_digits[12] -> ...g_stage[2]...
+    func  SS  setup  clk_adc  input_to_register     +111.8  adc_data[106] -> u_ingress.word_data[106]
+    func  SS  setup  clk_dsp  register_to_register  +41.1   ...g_lane[5]...symbol_stages[3][1][2] -> ...i_cos[1][...]
+    func  SS  setup  clk_dsp  register_to_output    +145.4  u_derotator.dsp_tag[0] -> dsp_tag[0]
+    func  SS  setup  clk_dsp  out_of_macro          +385.1  ...g_slice[0].g_bank[0]...rdata_out[46] -> ...mux_data[46]
+    func  SS  setup  clk_dsp  crossing              +299.8  u_burst_table.status[1][0] -> u_phasor.phase_step[6]
+    func  SS  hold   clk_cfg  input_to_register     +113.3  cfg_addr[4] -> u_regfile.u_adc_ctrl.dirty_reg
+
+These replace the class figures of the hand-run sessions above, which were
+taken on an earlier layout (the west inputs at +99.2, the macro read at
++388.9 and the crossings at +290.9 ps). The worst register-port input hold is
++113.3 ps at SS, on a path that ``make port-slack`` does not see, because that
+endpoint's own worst path starts at a synchronizer; the +182.3 ps that the
+README gave for release 1.0 came from ``make port-slack``.

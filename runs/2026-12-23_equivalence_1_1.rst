@@ -88,14 +88,31 @@ runs). The formal proofs ran through ``tests/release/run.py``, the script of ``m
 release-proof``, at its defaults (depth 4, 1,200 s a task). Every run was made in a build
 folder outside the repository.
 
+At the release
+---------------
+
+Commit 59ee1db took the gates off clk_dsp: the derotator, the phasor generator and the
+read alignment are release 1.0's RTL again, byte for byte, and the top wires scan_en to
+the three remaining units. The side ring, the burst table and the ingress are those of
+tree 1dde32fc9d0d. At the release RTL (tree c2391b2baa97, commit 36886dc) ``make
+release-proof`` proved the three gated units again, each followed by its cover task::
+
+    release-proof: cfo_side_ring: 1554 register bits paired by name, 48 gate latches in the candidate
+    release-proof: cfo_side_ring: proof PASS in 490 s
+    release-proof: cfo_burst_table: 272 register bits paired by name, 2 gate latches in the candidate
+    release-proof: cfo_burst_table: proof PASS in 11 s
+    release-proof: cfo_ingress: 246 register bits paired by name, 1 gate latches in the candidate
+    release-proof: cfo_ingress: proof PASS in 3 s
+    release-proof: 3 passed, 0 failed
+
+``make signoff`` runs it after the refinement mutants. The equivalence tool was not run
+again at this tree.
+
 What is not covered
 -------------------
 
-* The derotator has no paired proof. The formal proof did not finish within 1,200 s at
-  depth 4, and a run at depth 2 was stopped after 12 minutes. Its 16 complex multiplies
-  are unchanged between the releases (cfo_derotator_lane) but appear once for each side
-  of the miter. The equivalence tool proves it with free registers.
 * The top has no unit check of its own. Its only change is the scan_en wiring to the
-  six units, and the whole-design check covers it at tree 7059fd583817 only.
+  three gated units, and the whole-design check covers an earlier tree (7059fd583817)
+  only.
 * Scan shift (scan_en at 1), glitches on the gated clocks and the crossings are not
   checked by either proof.

@@ -33,6 +33,10 @@ r9: clean build of r8         c6e4ea2  GDS                 +25.3    0        +9.
 c4: controller, setup margin  working  GDS                 +40.8    0        +10 sh.   0         0      9,747 um2
 Clean checkout, ff215c8       ff215c8  detailed route      --       --       --        0         1,295  --
 Release 1.0, clean checkout   cd8eda4  GDS                 +40.8    0        +10 sh.   0         0      9,747 um2
+1.1 a: ring and table gated   cd59946  GDS                 +38.5    0        --        0         0      9,796 um2
+1.1 c: flow, clk_dsp gates    working  GDS                 +50.0    0        +10.5     0         0      9,781 um2
+1.1 e: no gate on clk_dsp     working  GDS                 +37.4    0        +2.1 sh.  0         0      9,577 um2
+Release 1.1, clean checkout   36886dc  GDS                 +38.5    0        +3.8 sh.  0         0      9,589 um2
 ============================  =======  ==================  =======  =======  ========  ========  =====  =========
 
 Records
@@ -55,6 +59,8 @@ Records
 * Worst paths, buffer classes and the clk_adc controller: `2026-12-22_worst_paths.rst`_
 * Timing models against the block's own timing: `2026-12-22_timing_models.rst`_
 * Release 1.0 from a clean checkout: `2026-12-22_release.rst`_
+* Release 1.1, power and area recovery: `2026-12-23_release_1_1.rst`_
+* Equivalence of release 1.1 with 1.0: `2026-12-23_equivalence_1_1.rst`_
 
 .. _2026-12-22_first_synthesis.rst: 2026-12-22_first_synthesis.rst
 .. _2026-12-22_first_placement.rst: 2026-12-22_first_placement.rst
@@ -72,8 +78,10 @@ Records
 .. _2026-12-22_worst_paths.rst: 2026-12-22_worst_paths.rst
 .. _2026-12-22_timing_models.rst: 2026-12-22_timing_models.rst
 .. _2026-12-22_release.rst: 2026-12-22_release.rst
+.. _2026-12-23_release_1_1.rst: 2026-12-23_release_1_1.rst
+.. _2026-12-23_equivalence_1_1.rst: 2026-12-23_equivalence_1_1.rst
 
 The pictures ``placement.png`` (the placed design of the row "Slices 2-1,
-1-2, 2-1") and ``layout.png`` (the routed design of release 1.0, whose
-placement is that of r9) are drawn by OpenROAD from the DEF at 0.2 um a pixel and
+1-2, 2-1") and ``layout.png`` (the routed design of release 1.1, from its
+clean checkout) are drawn by OpenROAD from the DEF at 0.2 um a pixel and
 reduced to 16 colours by ``make runs-pictures``.
