@@ -259,7 +259,11 @@ Every shift right is arithmetic (it rounds toward minus infinity). F is
    the multiply is an exact identity and may be skipped.
 
 5. Peak search. P[k] = re^2 + im^2 of X[k] (unsigned, 32 bits). k is the index
-   of the largest P, the smallest such k on a tie.
+   of the largest P, the smallest such k on a tie. The frame power is
+   S = P[0] + P[1] + ... + P[N - 1], exact and unsigned, in 29 bits at every N.
+   It never overflows them, because the FFT scales by 1/N and \|z\| <= 2^14,
+   so S is the mean of \|z\|^2 and at most 2^28 but for the rounding of the
+   stages. A head at full scale reaches 2^28.
 
 6. Refinement (Jacobsen). With Xm = X[(k - 1) mod N], X0 = X[k] and
    Xp = X[(k + 1) mod N]::
@@ -279,8 +283,14 @@ Every shift right is arithmetic (it rounds toward minus infinity). F is
    The wrap puts k + d into [-N/2, N/2) bins before the division by 4N.
 
 8. Status. The estimate is missing (inc = 0) when the estimator did not accept
-   the burst, when the window kept fewer than N/16 valid words, or when
-   P[k] = 0. Otherwise it is estimated.
+   the burst, when the window kept fewer than N/16 valid words, when P[k] = 0,
+   or when the peak-share test fails::
+
+       16 P[k] < r S
+
+   r is the 4-bit ratio of ``PEAK_SHARE`` that the burst took at its start word
+   (see Peak-share test). Both sides are exact unsigned integers of 33 bits.
+   At equality the test passes. Otherwise the estimate is estimated.
 
 9. Phase. For symbol n = 8w + j of a burst, where w counts the cycles since the
    start word (valid or not) and j is the lane::
@@ -373,6 +383,59 @@ start word it accepted (or none was accepted since the clk_adc reset).
 
 Every start at a legal spacing is therefore accepted. A refused burst is
 completed as missing at its start word.
+
+Peak-share test
+~~~~~~~~~~~~~~~
+
+A head without a carrier line, such as noise alone or a head at very low
+signal-to-noise ratio, still has a largest bin, and its increment means nothing.
+The peak-share test marks such a result missing, so that the burst leaves with
+increment 0 instead of being turned by a random offset. It asks the peak bin to
+hold at least r/16 of the frame power S (step 8 of Arithmetic). r = 2 thus
+asks for 1/8 of the head's spectral power in the peak bin. With r = 0, the
+reset value, the test is off and the block behaves as release 1.1.
+
+The ratio is held in ``PEAK_SHARE`` and reaches clk_adc with the other
+control copies (see Control copies). The estimator takes the copy's value
+with the start word that it accepts, so every burst is judged by exactly one
+value of r, whole, even when ``PEAK_SHARE`` is written while the burst is in
+flight. A test that fails sets ``LAST_PEAK.share_low`` and completes the
+result as missing. It writes increment 0 and counts in ``ADC_MISSING``, as
+every missing result does. A head that is also sparse can show share_low = 1.
+
+The share that a head's peak bin holds depends on where its line falls
+between bins and on the noise. The model's share table (``python3 -m
+model.share`` in the patched sources, fixed seeds) gives these figures at
+N = 64, over 8,000 heads of each kind at the testbench's levels (amplitude 8
+to 24, noise of standard deviation 1 per component, and noise-only heads of
+standard deviation 1 to 17).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Head
+     - Share P[k]/S
+     - 16 P[k]/S
+     - Limit r
+   * - Clean, line halfway between two bins, smallest
+     - 0.1965
+     - 3.14
+     - 3
+   * - Noise only, largest
+     - 0.1432
+     - 2.29
+     - 2
+
+The recommended ratio is r = 3, which asks for 3/16 = 0.1875 of the power. It
+marks every noise-only head of the table missing, with 1.17 dB to spare, and
+keeps every clean head, with 0.20 dB to spare. r = 2 keeps 1.96 dB for clean
+heads but lets 7 of the 8,000 noise-only heads through. At N = 128 and 256
+the clean heads hold more of the power (at least 0.209 and 0.214) and the
+noise-only heads less (at most 0.084 and 0.048), so r = 3 separates them with
+more room. Heads far below the testbench's amplitudes (2.5 at a noise of 0.3,
+as in the edges run) can hold as little as 0.117 and are marked missing at
+r = 2 and above.
 
 Latency
 -------
@@ -523,7 +586,8 @@ Register map
      - RO
      - adc
      - 0
-     - [7:0] peak bin k, [11:8] exponent E, [17:12] valid-word count
+     - [7:0] peak bin k, [11:8] exponent E, [17:12] valid-word count,
+       [18] share_low (the peak-share test marked the result missing)
    * - 0x28
      - DSP_BURSTS
      - RO
@@ -536,6 +600,12 @@ Register map
      - dsp
      - 0
      - [15:0] realignments of the read side after a slip
+   * - 0x34
+     - PEAK_SHARE
+     - RW
+     - cfg
+     - 0
+     - [3:0] ratio r of the peak-share test, 0 switches it off
 
 Bits not listed read 0. The counters wrap at 2^16. ``LAST_EST`` and
 ``LAST_PEAK`` change together whenever a descriptor completes, and
@@ -564,14 +634,23 @@ while both fast resets are asserted ``STATUS`` reads 0x18.
 Control copies
 ~~~~~~~~~~~~~~
 
-``CTRL`` and ``FIXED_INC`` are held in clk_cfg. A write is acknowledged as soon
-as the clk_cfg copy is written, and the new value then travels to the fast
-domains in the background. The clk_adc domain gets est_enable, fixed_enable and
-``FIXED_INC``, and the clk_dsp domain gets derotate_enable. The copy reaches a
+``CTRL``, ``FIXED_INC`` and ``PEAK_SHARE`` are held in clk_cfg. A write is
+acknowledged as soon as the clk_cfg copy is written, and the new value then
+travels to the fast domains in the background. The clk_adc domain gets
+est_enable, fixed_enable, ``FIXED_INC`` and the ratio r, all four in one
+copy that loads on one clk_adc edge, and the clk_dsp domain gets
+derotate_enable. The copy reaches a
 running fast domain within 12 clk_cfg cycles after ``cfg_ack`` rises, and takes
 effect at the next start word that domain handles. A control written that long
 before a burst's start word (for derotate_enable, before the start word is
 read on the east side) therefore applies to that burst.
+
+A write that lands nearer the start word meets it in the clk_adc domain, and
+the order is then free: the burst takes either the old copy or the new one,
+never a mix of the two. For the ratio r this is decided on the clk_adc edge
+on which the estimator accepts the start word. A copy that loads on that edge
+or later applies from the next accepted start word on. A result in flight
+keeps the ratio of its own start word whatever is written later.
 
 Fast-domain registers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -647,17 +726,23 @@ while the logic behind it is in reset.
    * - ``rst_cfg_n``
      - ``cfg_ack`` stays 0 and requests are ignored. The fast domains keep
        their control copies and go on.
-     - ``CTRL``, ``FIXED_INC`` and ``SCRATCH`` hold their reset values, which
-       are sent to both fast domains. The fast-domain counters are not reset.
+     - ``CTRL``, ``FIXED_INC``, ``SCRATCH`` and ``PEAK_SHARE`` hold their
+       reset values, which are sent to both fast domains, so the peak-share
+       test is switched off from the first start word after the new copy lands.
+       Results in flight keep their own ratio. The fast-domain counters are not
+       reset.
 
 A fast reset returns that domain's control copy to the defaults (est_enable 1,
-fixed_enable 0 and ``FIXED_INC`` 0 for clk_adc, derotate_enable 1 for
-clk_dsp), whatever ``CTRL`` and ``FIXED_INC`` hold. The copy is reloaded from
+fixed_enable 0, ``FIXED_INC`` 0 and r = 0 for clk_adc, derotate_enable 1 for
+clk_dsp), whatever ``CTRL``, ``FIXED_INC`` and ``PEAK_SHARE`` hold.
+``PEAK_SHARE`` itself keeps its value, and a result in flight at a clk_adc
+reset is lost with its burst. The copy is reloaded from
 clk_cfg about 2 to 5 clk_cfg cycles after the release. A burst whose start word
 the domain handles before the reload takes the defaults. A burst that starts
 on the west port in that window therefore goes to the estimator whatever
-``CTRL`` holds, and one read on the east side in that window is derotated even
-while derotate_enable is 0.
+``CTRL`` holds, a burst accepted in that window is judged with r = 0, and one
+read on the east side in that window is derotated even while derotate_enable
+is 0.
 
 A burst that starts after a fast reset has the same latency as before it, to
 within one cycle.
@@ -728,8 +813,9 @@ Where requests meet
    * - Case
      - Outcome
    * - A register written while the hardware updates it
-     - Cannot happen. The hardware never writes ``CTRL``, ``FIXED_INC`` or
-       ``SCRATCH``, and writes to the registers it updates are ignored.
+     - Cannot happen. The hardware never writes ``CTRL``, ``FIXED_INC``,
+       ``SCRATCH`` or ``PEAK_SHARE``, and writes to the registers it updates
+       are ignored.
    * - Two control writes close together
      - The clk_cfg copy takes both in order. A fast domain may skip the
        earlier value, and it always ends with the later one.

@@ -969,7 +969,7 @@ where nothing of its group loads costs power but never changes a value.
    * - Burst table completion registers, ``LAST_EST``, ``LAST_PEAK``
        and ``ADC_MISSING``
      - 1
-     - 62
+     - 62 (63 from release 1.2, with ``LAST_PEAK`` bit 18)
      - ``rst``, or any registered start or result event
    * - Ingress counters ``ADC_BURSTS`` and ``ADC_SPACING``
      - 1
@@ -1165,6 +1165,115 @@ single words and reads back the rest of their group, and ``make
 ring-mutants`` shows it failing on both. Release 1.0's mutant 105, which read
 bin macro B while the refinement was idle, is caught by the bin macro model's
 check of a read that meets a write.
+
+Release 1.2: peak-share test
+----------------------------
+
+Release 1.2 adds the peak-share test of the Vologda-CFO interface (sections
+Arithmetic and Peak-share test) and the register ``PEAK_SHARE`` at 0x34. It is
+made as a functional ECO on release 1.1's routed database, whose outline,
+pins, macro places, placement and clock tree chip integration already holds.
+
+Function
+~~~~~~~~
+
+The ratio r is written on clk_cfg into ``PEAK_SHARE`` and joins the clk_adc
+control copy, which grows from 20 to 24 bits. The copy loads all its bits on
+one clk_adc edge, so a burst sees one value of r whole. The estimator takes r
+into ``accept_ratio`` with the start word that it accepts. The peak search
+copies it into ``frame_ratio`` at the first bin of the frame. At N = 64 the
+first bin comes 51 cycles after the accepted start and the next start can be
+accepted only 80 cycles after it (128 against 90 at N = 128, 192 against 171
+at N = 256), so the copy always belongs to the frame's own burst.
+
+While the frame passes, the frame power is summed in carry-save form, in
+``frame_sum`` and ``frame_carry``, so that each cycle adds both bin powers
+(``power_a`` and ``power_b``) through two full-adder levels with no carry
+chain. The sum is exact in 29 bits at every N (Vologda-CFO interface,
+section Arithmetic, step 5). From the cycle after the last bins both halves
+shift out two bits a cycle, which leaves them 0 for the next frame, so no
+first bin has to clear them. A serial adder joins the two halves into S two
+bits a cycle, and the carry out of the top bit, an artefact of the carry-save
+form, is masked.
+
+The product r S and its comparison with 16 P[k] run two bits a step, lowest
+first, in a pipeline of three stages. The first reads S. The second forms the
+two product digits, each the sum of the four ratio bits against the sum bit
+and the three bits before it. The third adds the carry, which is at most 3,
+and updates the comparison bit ``share_low``, so that after 17 steps it
+holds 16 P[k] < r S. The peak power is read two bits a step through a
+multiplexer, because its register stays as it is, and it enters at product
+bit 4.
+
+The test starts one cycle after the last bins reach the power stage and ends
+20 cycles after it. At N = 64 the refinement's result comes 31 cycles after
+that point (29 at N = 256), so ``share_low`` is final when the result
+register loads. It then holds until the next frame ends.
+A weak peak sets the result's status to missing and sets ``res_share_low``. The
+burst table already writes increment 0 for every result that is not
+estimated, so the estimator's increment register keeps its 1.1 cone. The bit
+travels through ``result_peak`` into ``last_peak`` bit 18 and into the
+snapshot of ``LAST_PEAK``.
+
+With r = 0 the product is 0 and no comparison bit can be set, so every
+register of release 1.1 behaves as before and the new ones hold values that no
+output shows.
+
+Timing
+~~~~~~
+
+A first form of the test summed S in one three-operand addition of 38 bits a
+cycle and compared r S in one step. Synthesis gave the addition about 770 ps
+of the 800 ps period with ideal wires, and on the placed ECO it missed by
+about 330 ps at SS, because the start cells that launch it are held and cannot
+be sized. The carry-save sum and the three-stage test replaced it. Their
+paths are two full-adder levels and a few gates a stage.
+
+ECO
+~~~
+
+The RTL, bench and scripts of release 1.1 stay as they are, and ``make``
+rebuilds its routed database. The patches in ``eco/`` (RTL, model and the
+peak-share bench) are applied to a copy of the sources, and the stage runs on
+that database.
+
+1. The patched RTL is synthesized with the release's script and constraints.
+2. ``scripts/eco_cones.py`` names the registers whose cones change: the 72 new
+   registers, and the 8 registers of release 1.1 that ``eco/changed_registers.txt``
+   lists (``res_status``, ``cfg_rdata[3:0]``, the control copy's ``dirty_reg``
+   and the snapshot's bit 18). A random simulation of both netlists must find no
+   other endpoint that changes. The cones of these registers are copied from
+   the patched netlist, back to register outputs, ports and macro outputs,
+   whose nets are taken from the database by the registers' names (753 gates).
+   The logic that the replaced cones leave without loads is removed.
+3. The new registers are scan flip-flops. Each is clocked from the nearest leaf
+   net of its clock (the estimator's gated clock, the completion gate of the
+   burst table, clk_adc or clk_cfg) and is stitched into a chain of its own
+   domain behind the nearest scan flip-flop.
+4. The new cells start at the centre of the pins they connect and are
+   legalized with every start cell locked. The row fill is lifted and put
+   back wherever the new cells leave it free.
+5. Setup, slew and hold are repaired with every start cell held
+   (``dont_touch``), so only the new cells and new buffers change, in the flow's
+   mode and in shift.
+6. The same stage closes the two margins that release 1.1 misses. The five
+   west inputs with the least hold at FF in shift (``adc_data[96]``, ``[99]``,
+   ``[133]``, ``[18]`` and ``[26]``, +7.6 to +9.6 ps in 1.1) get a hold cell
+   each in front of their ingress register. The write clock of delay-line
+   macro slice 1 bank 0, which 1.1 hangs on a second-level net 109 um away, is
+   moved to a tree net next to the macro.
+7. The nets whose pins changed lose their wires, are routed globally in one
+   incremental step and then in detail, and the stock final step writes the
+   GDS and the reports.
+
+The estimate for the patch is about 830 cells (753 copied gates, 72 registers
+and a few repair, hold and clock cells) less about 25 removed, so the ECO's
+sign-off configuration sets a goal of at most 1,250 added cells, 1.5 times the
+estimate. Standard-cell area grows by about 100 um2, to about 9,690 um2 of the
+9,700 um2 allowed, and the instance count by about 800, to about 62,500 of
+63,000. The free area next to the peak search and the register file is 39% and
+46% of their 50 um windows in release 1.1 (row fill), so the patch is placed
+within 10 um of its start.
 
 Changes since the plan review
 -----------------------------
