@@ -16,9 +16,11 @@ include tests/release/release.mk
 include scripts/checks.mk
 include scripts/worst_paths.mk
 include flow/power.mk
+include flow/eco.mk
 include flow/handoff.mk
+-include tests/eco_proof/eco_proof.mk
 
-.PHONY: all ci test model-test unit function mutants coverage runs-pictures macro-libs early place-checks place-checks-bad checks-bad signoff handoff port-slack port-slack-bad bench-bad
+.PHONY: eco-function eco-checks all ci test model-test unit function mutants coverage runs-pictures macro-libs early place-checks place-checks-bad checks-bad signoff handoff port-slack port-slack-bad bench-bad
 
 all: place
 
@@ -44,6 +46,11 @@ build/macros/%.lib: scripts/macro_liberty.py
 # Sign-off groups that need only the sources
 function: macro-libs
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+
+# The same groups of the ECO, on the patched sources
+ECO_SIGNOFF_CONFIG = signoff/vologda_cfo_eco.toml
+eco-function: macro-libs eco-src
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco_function
 
 mutants: macro-libs
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
@@ -112,7 +119,7 @@ test: model-test function xcheck pulses
 # The flow is named first because the placed design's checks wait for it. Each check
 # writes folders of its own, and a target's output is printed when it ends.
 CI_JOBS ?= $(shell nproc)
-CI_CHECKS = place early equiv place-checks mutants coverage test unit check-floorplan scan-shift checks-bad
+CI_CHECKS = place early equiv place-checks mutants coverage test unit check-floorplan scan-shift checks-bad eco-function
 ci:
 	$(MAKE) --no-print-directory --keep-going -j $(CI_JOBS) --output-sync=target $(CI_CHECKS)
 
@@ -122,7 +129,7 @@ $(FLOW_BUILD)/%.odb: FLOW_MAKE += -j 1
 
 # Lower the priority of the sign-off groups that need only the sources, so that the
 # flow and the early run on its placement, the longest chain, keep their cores
-function mutants coverage: SIGNOFF := nice -n 10 $(SIGNOFF)
+function mutants coverage eco-function: SIGNOFF := nice -n 10 $(SIGNOFF)
 
 # Small pictures for the README and runs/, reduced to a few colours
 runs-pictures: $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/6_final.def
@@ -151,6 +158,31 @@ signoff: macro-libs final
 	$(MAKE) --no-print-directory buffer-classes || status=1; \
 	$(MAKE) --no-print-directory refine-mutants || status=1; \
 	$(MAKE) --no-print-directory release-proof || status=1; \
+	$(MAKE) --no-print-directory eco-final || status=1; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/vologda_cfo-eco || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory handoff handoff-bad || status=1; \
+	rm -f $(SCAN_NETLIST); \
+	exit $$status
+
+# The own checks on the ECO's routed netlist, beside its sign-off run
+# The placement figures at global placement stay release 1.1's, which the ECO keeps.
+ECO_FLOW = $(ECO_BUILD)/flow
+eco-checks:
+	status=0; \
+	rm -f $(SCAN_NETLIST); \
+	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(ECO_FLOW)/6_final.def SCAN_BUILD=build/scan_eco \
+	  SCAN_STITCH_REPORT=$(ECO_FLOW)/5_eco.log || status=1; \
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(abspath $(SCAN_NETLIST)) CELL_MODELS='$(ROUTED_CELLS)' \
+	  XCHECK_BUILD=$(abspath build/xcheck_eco) || status=1; \
+	$(MAKE) --no-print-directory pulses PULSES_NETLIST=$(abspath $(SCAN_NETLIST)) CELL_MODELS='$(ROUTED_CELLS)' \
+	  PULSES_BUILD=$(abspath build/pulses_eco) || status=1; \
+	$(MAKE) --no-print-directory measure MEASURE_DEF=$(ECO_FLOW)/6_final.def MEASURE_CTS_ODB=$(ECO_FLOW)/6_final.odb \
+	  MEASURE_CTS_DEF=$(ECO_FLOW)/6_final.def MEASURE_BUILD=build/measure_eco || status=1; \
+	$(MAKE) --no-print-directory worst-paths worst-paths-bad WORST_FLOW=$(ECO_FLOW) WORST_SIGNOFF=build/signoff/vologda_cfo-eco \
+	  WORST_BUILD=build/worst_paths_eco WORST_JOBS=6 || status=1; \
+	$(MAKE) --no-print-directory power-breakdown power-breakdown-bad POWER_RUN=build/signoff/vologda_cfo-eco || status=1; \
+	$(MAKE) --no-print-directory buffer-classes BUFFER_NETLIST=$(ECO_FLOW)/6_final.v BUFFER_BUILD=build/buffer_classes_eco || status=1; \
+	$(MAKE) --no-print-directory eco-proof eco-proof-bad || status=1; \
 	rm -f $(SCAN_NETLIST); \
 	exit $$status

@@ -1,6 +1,8 @@
 # Hand-off views of the routed block
 
+# The views are release 1.2's, from the ECO's routed database.
 HANDOFF_BUILD   ?= build/handoff
+HANDOFF_FLOW    ?= $(ECO_BUILD)/flow
 HANDOFF_THREADS ?= 4
 HANDOFF_PYTHON  ?= python3
 HANDOFF_STA     ?= sta
@@ -34,7 +36,7 @@ handoff_model_sdc = $(patsubst constraints/%,$(handoff_work)/constraints/%,$(wil
 # Run one step of the hand-off script in its own session
 # $(1) is the step, $(2) the log, the rest goes in as variables.
 handoff_run = @echo "handoff: $(2)" && mkdir -p $(handoff_work) \
-  && env HANDOFF_STEP=$(1) HANDOFF_DB=$(FLOW_BUILD)/6_final.odb $(3) \
+  && env HANDOFF_STEP=$(1) HANDOFF_DB=$(HANDOFF_FLOW)/6_final.odb $(3) \
   $(LAYOUT_BATCH) $(handoff_script) > $(handoff_work)/$(2).log 2>&1 \
   || { tail -20 $(handoff_work)/$(2).log; exit 1; }
 
@@ -59,8 +61,8 @@ handoff-pins: handoff-views
 	@grep '^handoff:' $(handoff_work)/check.log
 
 # Check the abstract's pin shapes and obstructions against the routed layout
-handoff_abstract = $(HANDOFF_PYTHON) $(handoff_dir)/handoff_abstract.py --def $(FLOW_BUILD)/6_final.def --lefs $(flow_lefs)
-handoff-abstract: handoff-views $(FLOW_BUILD)/6_final.def
+handoff_abstract = $(HANDOFF_PYTHON) $(handoff_dir)/handoff_abstract.py --def $(HANDOFF_FLOW)/6_final.def --lefs $(flow_lefs)
+handoff-abstract: handoff-views $(HANDOFF_FLOW)/6_final.def
 	$(handoff_abstract) --lef $(handoff_out).lef
 
 # Check that the constraints are plain SDC with reasons, and that a plain timer reads them without a message
@@ -92,23 +94,23 @@ handoff-model-%: handoff-views $(handoff_work)/ports_%.txt
 
 # Time the block's port groups at one corner, flat with its parasitics
 .PRECIOUS: $(handoff_work)/ports_%.txt
-$(handoff_work)/ports_%.txt: $(FLOW_BUILD)/6_final.odb $(handoff_script) $(handoff_out)_%.spef $(wildcard constraints/*.sdc) $(handoff_macro_libs)
+$(handoff_work)/ports_%.txt: $(HANDOFF_FLOW)/6_final.odb $(handoff_script) $(handoff_out)_%.spef $(wildcard constraints/*.sdc) $(handoff_macro_libs)
 	$(call handoff_run,ports,ports_$*,HANDOFF_LIBS='$(call handoff_libs,$*)' HANDOFF_SPEF=$(handoff_out)_$*.spef \
 	  HANDOFF_SDC=constraints/vologda_cfo.sdc HANDOFF_OUT=$@)
 	@grep '^handoff:' $(handoff_work)/ports_$*.log
 	test -s $@
 
 # Copy the layout and the routed netlist
-$(handoff_out).gds: $(FLOW_BUILD)/6_final.gds
+$(handoff_out).gds: $(HANDOFF_FLOW)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(handoff_out).v: $(FLOW_BUILD)/6_final.v
+$(handoff_out).v: $(HANDOFF_FLOW)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
 # Write the abstract
-$(handoff_out).lef: $(FLOW_BUILD)/6_final.odb $(handoff_script)
+$(handoff_out).lef: $(HANDOFF_FLOW)/6_final.odb $(handoff_script)
 	$(call handoff_run,abstract,abstract,HANDOFF_LEF=$@)
 
 # Strip the input drivers from a copy of the constraints
@@ -119,13 +121,13 @@ $(handoff_work)/constraints/%.sdc: constraints/%.sdc
 	! grep -n set_driving_cell $@
 
 # Extract and write the timing model of one corner
-$(handoff_out)_%.lib $(handoff_out)_%.spef: $(FLOW_BUILD)/6_final.odb $(handoff_script) $(handoff_model_sdc) $(handoff_macro_libs)
+$(handoff_out)_%.lib $(handoff_out)_%.spef: $(HANDOFF_FLOW)/6_final.odb $(handoff_script) $(handoff_model_sdc) $(handoff_macro_libs)
 	$(call handoff_run,corner,corner_$*,HANDOFF_LIBS='$(call handoff_libs,$*)' HANDOFF_RULES=$(handoff_rules) \
 	  HANDOFF_SDC=$(handoff_work)/constraints/vologda_cfo.sdc HANDOFF_LIBRARY=vologda_cfo_$* \
 	  HANDOFF_LIB=$(handoff_out)_$*.lib HANDOFF_SPEF=$(handoff_out)_$*.spef)
 
 # Write one mode's constraints as the slow corner reads them, with the reason of each exception
-$(handoff_out)_%.sdc: $(FLOW_BUILD)/6_final.odb $(handoff_script) $(handoff_dir)/handoff_gates.tcl $(handoff_dir)/handoff_sdc.py \
+$(handoff_out)_%.sdc: $(HANDOFF_FLOW)/6_final.odb $(handoff_script) $(handoff_dir)/handoff_gates.tcl $(handoff_dir)/handoff_sdc.py \
   $(wildcard constraints/*.sdc) $(handoff_out)_SS.spef
 	$(call handoff_run,mode,mode_$*,HANDOFF_LIBS='$(call handoff_libs,SS)' HANDOFF_SPEF=$(handoff_out)_SS.spef \
 	  HANDOFF_SDC=constraints/vologda_cfo.sdc HANDOFF_MODE=$* HANDOFF_OUT=$(handoff_work)/mode_$*.sdc \
@@ -141,7 +143,7 @@ handoff-bad: handoff-views $(handoff_work)/ports_FF.txt
 	# Remove the pin adc_start from a copy of the abstract
 	sed '/^  PIN adc_start$$/,/^  END adc_start$$/d' $(handoff_out).lef > $(handoff_bad)/no_adc_start.lef
 	! cmp -s $(handoff_out).lef $(handoff_bad)/no_adc_start.lef
-	! env HANDOFF_STEP=check HANDOFF_DB=$(FLOW_BUILD)/6_final.odb HANDOFF_LEF=$(handoff_bad)/no_adc_start.lef \
+	! env HANDOFF_STEP=check HANDOFF_DB=$(HANDOFF_FLOW)/6_final.odb HANDOFF_LEF=$(handoff_bad)/no_adc_start.lef \
 	  HANDOFF_LIBS='$(handoff_models)' $(LAYOUT_BATCH) $(handoff_script) > $(handoff_work)/check_bad.log 2>&1
 	grep 'adc_start is missing from $(handoff_bad)/no_adc_start.lef' $(handoff_work)/check_bad.log
 
