@@ -66,6 +66,9 @@ $(ECO_BUILD)/eco_edit.tcl: $(eco_netlist) $(flow_netlist) eco/changed_registers.
 # +9.6 ps) get a hold cell each.
 ECO_HOLD_PORTS  = adc_data[96] adc_data[99] adc_data[133] adc_data[18] adc_data[26]
 
+# New registers that one clock leaf may take
+ECO_LEAF_SINKS = 4
+
 # Hold kept on the new scan links at FF by the placement estimate (ps)
 ECO_LINK_HOLD = 20
 
@@ -87,7 +90,7 @@ $(ECO_BUILD)/flow/5_eco_grt.odb: $(ECO_BUILD)/eco_edit.tcl $(FLOW_BUILD)/6_final
 	cp $(flow_results)/6_final.sdc $(eco_results)/5_eco_start.sdc
 	$(ECO_MAKE) RUN_SCRIPT=$(abspath $(flow_dir)/eco.tcl) RUN_LOG_NAME_STEM=5_eco_grt \
 	  ECO_START_DB=5_eco_start.odb ECO_START_SDC=5_eco_start.sdc ECO_EDITS=$(abspath $<) \
-	  ECO_HOLD_PORTS='$(ECO_HOLD_PORTS)' ECO_LINK_HOLD=$(ECO_LINK_HOLD) \
+	  ECO_HOLD_PORTS='$(ECO_HOLD_PORTS)' ECO_LINK_HOLD=$(ECO_LINK_HOLD) ECO_LEAF_SINKS=$(ECO_LEAF_SINKS) \
 	  ECO_OUT_DB=$(eco_results)/5_eco_grt.odb ECO_ROUTE_DB=$(eco_results)/5_route.odb \
 	  run > $(eco_build)/flow/5_eco.log 2>&1 || { grep -i 'error' $(eco_build)/flow/5_eco.log | tail -5; exit 1; }
 	grep '^eco: [0-9]\|^eco: new\|slack' $(eco_build)/flow/5_eco.log | tail -12

@@ -139,7 +139,9 @@ proc eco_cell {name master pins} {
 }
 
 # Add a new register as a scan flop, clocked and stitched later
+# The database keeps brackets in names escaped, as the start's registers show.
 proc eco_flop {name master d_reference output clock} {
+  set name [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   if {$inst eq "NULL"} {
     eco_error "cannot create $name"
@@ -322,33 +324,70 @@ proc clock_leaves {net} {
   return $leaves
 }
 
+# Tell whether a register takes its data from an input port
+# A leaf that clocks such registers is kept as it is, because a later clock there
+# costs the port's hold, and no leaf takes more than ECO_LEAF_SINKS new registers.
+proc port_register {iterm} {
+  set inst [$iterm getInst]
+  set d_pin [$inst findITerm D]
+  if {$d_pin eq "NULL" || [$d_pin getNet] eq "NULL"} {
+    return 0
+  }
+  return [string match *dbBTerm [net_source [$d_pin getNet]]]
+}
+
 set leaf_cache [dict create]
+set leaf_load [dict create]
 foreach inst $::eco_flops {
   set clock [dict get $::eco_clocks [$inst getName]]
   if {![dict exists $leaf_cache $clock]} {
-    dict set leaf_cache $clock [clock_leaves [eco_net $clock]]
+    set leaves {}
+    foreach leaf [clock_leaves [eco_net $clock]] {
+      lassign $leaf net sinks
+      set ports 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] && [port_register $iterm]} {
+          set ports 1
+          break
+        }
+      }
+      lappend leaves [list $net $sinks $ports]
+    }
+    dict set leaf_cache $clock $leaves
   }
   lassign [dict get $positions [$inst getName]] x y
-  set best ""
-  set best_distance 0
-  foreach leaf [dict get $leaf_cache $clock] {
-    lassign $leaf net sinks
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach point $sinks {
-      set sum_x [expr {$sum_x + [lindex $point 0]}]
-      set sum_y [expr {$sum_y + [lindex $point 1]}]
+  set choice ""
+  foreach pass {0 1} {
+    set best ""
+    set best_distance 0
+    foreach leaf [dict get $leaf_cache $clock] {
+      lassign $leaf net sinks ports
+      if {($pass == 0 && $ports) || ([dict exists $leaf_load [$net getName]] &&
+          [dict get $leaf_load [$net getName]] >= $::env(ECO_LEAF_SINKS))} {
+        continue
+      }
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach point $sinks {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+      }
+      set distance [expr {abs($sum_x / [llength $sinks] - $x) + abs($sum_y / [llength $sinks] - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
     }
-    set distance [expr {abs($sum_x / [llength $sinks] - $x) + abs($sum_y / [llength $sinks] - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    if {$best ne "" && $choice eq ""} {
+      set choice [list $best $best_distance]
     }
   }
-  if {$best eq ""} {
+  if {$choice eq ""} {
     eco_error "no clock leaf below $clock for [$inst getName]"
   }
+  lassign $choice best best_distance
   [$inst findITerm CLK] connect $best
+  dict incr leaf_load [$best getName]
   touch $best
   puts [format "eco: %s on %s, %.1f um from its sinks" [$inst getName] [$best getName] [expr {$best_distance / $dbu}]]
 }
