@@ -9,7 +9,10 @@ specification and interface. D1 is a fault in the plan's fix for R9 that the
 design work found. G1 and G2 come from the review of the clock gates of release
 1.1 (Vologda-CFO specification, section Gated groups), which was given the
 requirements and the changed plan alone and worked its cases by hand from the
-plan and the kit's Liberty, and D2 from the design work on them.
+plan and the kit's Liberty, and D2 from the design work on them. E1 to E6 come
+from the review of the peak-share ECO of release 1.2 (Vologda-CFO
+specification, section Release 1.2: peak-share test), given the requirements
+and that plan alone, and D3 and D4 from the work on the ECO.
 
 The last column names the test or run that covers each finding. A bench run is
 a run of the top-level testbench, named by its ``+test`` value, and a check is
@@ -288,6 +291,70 @@ a layout or power run.
        for all its flags.
      - Sign-off's register and mutant checks on release 1.1
        (runs/2026-12-23_release_1_1.rst).
+   * - E1
+     - The plan summed the frame power in one three-operand addition of 38 bits
+       a cycle, which synthesis gave about 770 ps with ideal wires. With the
+       24 ps setup uncertainty, the flip-flop's setup and the 5% derate that
+       is over the 800 ps period, and the ECO cannot size the start cells that
+       launch it. The first ECO layout missed it by about 330 ps at global
+       route.
+     - serious
+     - The sum is kept in carry-save form, two full-adder levels a cycle, and
+       the product and comparison run serially in three pipeline stages.
+     - Sign-off's slack check on the ECO layout and ``make worst-paths`` on
+       it (runs/2026-12-23_eco_1_2.rst).
+   * - E2
+     - The plan spent about 100 of the 110.9 um2 of standard-cell area left
+       under the 9,700 um2 target, and its goal of 1,250 added cells would
+       allow more than the target. Upsizing cannot be recovered from held
+       start cells.
+     - moderate
+     - The sum is 29 bits at every N, because the FFT scales by 1/N and
+       \|z\| <= 2^14 make S at most 2^28 but for rounding (interface,
+       Arithmetic, step 5, with a model test at full scale). The area is
+       judged by sign-off's figure on the ECO layout, not by the goal.
+     - Sign-off's cell-area figure and ``make measure`` on the ECO layout;
+       the model's width test in the patched sources.
+   * - E3
+     - The plan gave no [frozen] table, while its steps remove start cells,
+       add clock sinks and rewire scan links.
+     - moderate
+     - ``signoff/vologda_cfo_eco.toml`` keeps placement, pins, pin order,
+       outline and the clock tree, and lists the 25 removed gates and the new
+       registers, with the reason.
+     - Sign-off's frozen check on the ECO layout.
+   * - E4
+     - With r = 0 not every 1.1 register behaves as before: a write of 0 to
+       0x34 starts a control copy to clk_adc, where 1.1 ignored the write.
+     - minor
+     - The claim is narrowed to the ports and the readable registers, and the
+       formal proof at r = 0 assumes no write to 0x34.
+     - ``make eco-proof``, which fails at ``dirty_reg`` when writes of 0 to
+       0x34 are allowed (runs/2026-12-23_formal_top_and_eco.rst).
+   * - E5
+     - The interface's Peak-share test held no recommended ratio.
+     - minor
+     - The section gives the model's shares, r = 3 and both margins.
+     - ``python3 -m model.share`` in the patched sources; the bench's noise
+       and worst_bin runs at r = 3.
+   * - E6
+     - Where requests meet and the Gated groups table still described 1.1.
+     - minor
+     - Both name ``PEAK_SHARE`` and the 63rd completion register.
+     - The documents.
+   * - D3
+     - The first cone copy took each full adder twice, once for each of its
+       two outputs, so two cells drove 120 nets.
+     - serious
+     - ``scripts/eco_cones.py`` copies a gate once.
+     - Sign-off's structure check on the ECO layout.
+   * - D4
+     - The new registers were created with brackets in their names
+       unescaped, so that sign-off found no parasitics on 228 nets that
+       reach them.
+     - serious
+     - The stage escapes the brackets, as the start's registers have them.
+     - Sign-off's parasitics check on the ECO layout.
 
 With the head window counted in cycles (C1), the failing case of R2 cannot
 arise, because the head always completes N/8 cycles after its start word and
@@ -302,3 +369,16 @@ changing under the tester protocol, each reset alone in mid-traffic, the
 ring's writes at its wrap and at the bank edges, the clk_dsp reads of a group
 that is being written, the burst table's start and result events in one
 cycle, and the counters' register-port reads.
+
+The review of release 1.2 also worked these cases through its plan and found
+no fault in them: a write of r in the window of a start word and two bursts in
+flight with different r, a reset of clk_cfg alone and of clk_adc alone in
+mid-traffic with r > 0 and an access in the first cycle after each, the
+inequality at equality and at r = 0 and 15, the widths of S, r S and 16 P at
+N = 256, the accumulation of two bins a cycle at the closest legal spacing,
+the serial test's carry bound, step count and alignment against the result at
+every N, and the free room next to the peak search and the register file. It
+pointed out that four more clock pins on the clk_cfg leaf of the register file
+would cost the register port's hold at SS in shift, which the first ECO layout
+showed (-1.4 ps at ``cfg_wdata[2]``), so the stage hangs no more than four new
+registers on a leaf and keeps them off the leaves that clock port registers.

@@ -1238,42 +1238,54 @@ peak-share bench) are applied to a copy of the sources, and the stage runs on
 that database.
 
 1. The patched RTL is synthesized with the release's script and constraints.
-2. ``scripts/eco_cones.py`` names the registers whose cones change: the 72 new
+2. ``scripts/eco_cones.py`` names the registers whose cones change: the 108 new
    registers, and the 8 registers of release 1.1 that ``eco/changed_registers.txt``
    lists (``res_status``, ``cfg_rdata[3:0]``, the control copy's ``dirty_reg``
    and the snapshot's bit 18). A random simulation of both netlists must find no
    other endpoint that changes. The cones of these registers are copied from
    the patched netlist, back to register outputs, ports and macro outputs,
-   whose nets are taken from the database by the registers' names (753 gates).
-   The logic that the replaced cones leave without loads is removed.
+   whose nets are taken from the database by the registers' names (593 gates).
+   The 25 gates that the replaced cones leave without loads are removed.
 3. The new registers are scan flip-flops. Each is clocked from the nearest leaf
    net of its clock (the estimator's gated clock, the completion gate of the
-   burst table, clk_adc or clk_cfg) and is stitched into a chain of its own
-   domain behind the nearest scan flip-flop.
+   burst table, clk_adc or clk_cfg) that has taken fewer than four new
+   registers and clocks no register loaded from an input port, because a later
+   clock on such a leaf costs that port's hold. The new registers of each domain are strung
+   in the order of a short walk and inserted behind the scan flip-flop of that
+   domain nearest the string's first register, so clk_adc's chain 13 grows by
+   100 flops to 382 and clk_cfg's chain 2 by 8 to 188. The scan shift
+   simulation takes the chains' lengths from the stage's own report.
 4. The new cells start at the centre of the pins they connect and are
    legalized with every start cell locked. The row fill is lifted and put
    back wherever the new cells leave it free.
 5. Setup, slew and hold are repaired with every start cell held
    (``dont_touch``), so only the new cells and new buffers change, in the flow's
-   mode and in shift.
-6. The same stage closes the two margins that release 1.1 misses. The five
-   west inputs with the least hold at FF in shift (``adc_data[96]``, ``[99]``,
-   ``[133]``, ``[18]`` and ``[26]``, +7.6 to +9.6 ps in 1.1) get a hold cell
-   each in front of their ingress register. The write clock of delay-line
-   macro slice 1 bank 0, which 1.1 hangs on a second-level net 109 um away, is
-   moved to a tree net next to the macro.
+   mode and in shift. A new scan link with less than 20 ps of hold at FF by the
+   placement estimate then gets a hold cell, because sign-off read such links
+   about 10 ps below that estimate (20 of the 110 new links).
+6. The five west inputs with the least hold at FF in shift (``adc_data[96]``,
+   ``[99]``, ``[133]``, ``[18]`` and ``[26]``, +7.6 to +9.6 ps in 1.1) get a hold
+   cell each in front of their ingress register, which closes the first of
+   1.1's two missed margins.
 7. The nets whose pins changed lose their wires, are routed globally in one
    incremental step and then in detail, and the stock final step writes the
    GDS and the reports.
 
-The estimate for the patch is about 830 cells (753 copied gates, 72 registers
-and a few repair, hold and clock cells) less about 25 removed, so the ECO's
-sign-off configuration sets a goal of at most 1,250 added cells, 1.5 times the
-estimate. Standard-cell area grows by about 100 um2, to about 9,690 um2 of the
-9,700 um2 allowed, and the instance count by about 800, to about 62,500 of
-63,000. The free area next to the peak search and the register file is 39% and
-46% of their 50 um windows in release 1.1 (row fill), so the patch is placed
-within 10 um of its start.
+The other margin that release 1.1 missed, clk_adc's insertion delay of 323.5
+ps against 320, was measured on the layout after the clock tree. Measured the
+same way on 1.1's routed layout, the write clock of delay-line slice 1 bank 0
+arrives at 290.8 ps, because the tree's later repair and the router kept its
+buffer as placed. The ECO therefore leaves the tree as it is, and release 1.2
+measures insertion on its routed layout.
+
+The estimate for the patch was about 830 cells (the copied gates, the new
+registers and a few repair and hold cells) less about 25 removed, so the
+ECO's sign-off configuration sets a goal of at most 1,250 added cells, 1.5
+times the estimate. Standard-cell area grows by about 100 um2, to about
+9,690 um2 of the 9,700 um2 allowed, and the instance count by about 800, to
+about 62,500 of 63,000. The free area next to the peak search and the register
+file is 39% and 46% of their 50 um windows in release 1.1 (row fill), so the
+patch is placed within 11 um of its start.
 
 Changes since the plan review
 -----------------------------
