@@ -90,3 +90,35 @@ same pin, and the registers 259.2 to 290.5 ps. A first version of the stage
 moved that macro's clock buffer to a nearer pin of its tree net; it changed
 the pin by 0.5 ps and was taken out, so the ECO leaves the tree as it is and
 the ECO's checks measure the routed layout.
+
+Results
+-------
+
+The last layout, r5, is ``make eco`` of commit 1ddd1cb's flow. Sign-off's
+slack, electrical, frozen, parasitics, structure and equivalence groups passed
+on it. The whole sign-off run, r4, was on the layout before it, whose only
+difference is that four new registers could join a leaf of port registers; it
+passed 28 groups and failed frozen (two exception patterns that matched
+nothing, since corrected) and record (written only by a ``--record`` run).
+
+=====================================  =============  =============  =============
+Figure                                 1.1            r4             r5
+=====================================  =============  =============  =============
+Setup at SS                            +38.5 ps       +35.6 ps       +35.7 ps
+Hold at FF, shift                      +7.6 ps        +8.2 ps        +9.1 ps
+Hold at FF, func                       +9.7 ps        +10.3 ps       +11.2 ps
+Hold at SS, shift                      +3.8 ps        +1.4 ps        +1.3 ps
+Cells added, removed, moved, resized   --             825, 25, 0, 0  836, 25, 0, 0
+Nets rerouted                          --             1,259          1,281
+Standard-cell area                     9,589.1 um2    9,689.1 um2    not run
+Power, workload                        52.30 mW       52.45 mW       not run
+Mutants                                30/30, 16/20   30/30, 17/20   not run
+=====================================  =============  =============  =============
+
+On r5 ``make measure`` reads 62,491 instances, insertion 290.8 ps (clk_adc) and
+233.4 ps (clk_dsp) at SS, and skew 63.1 and 31.2 ps. On r4 the scan shift,
+four-state and pulse checks passed on the routed netlist. A clean-checkout
+``make signoff SIGNOFF_FLAGS=--record`` of fec45ec was started and stopped
+during release 1.1's sign-off groups, so neither configuration has a recorded
+run of 1.2, and worst paths, power breakdown, buffer classes and the hand-off
+views have not run on an ECO layout.

@@ -37,6 +37,9 @@ Release 1.0, clean checkout   cd8eda4  GDS                 +40.8    0        +10
 1.1 c: flow, clk_dsp gates    working  GDS                 +50.0    0        +10.5     0         0      9,781 um2
 1.1 e: no gate on clk_dsp     working  GDS                 +37.4    0        +2.1 sh.  0         0      9,577 um2
 Release 1.1, clean checkout   36886dc  GDS                 +38.5    0        +3.8 sh.  0         0      9,589 um2
+1.2 ECO d: pipelined test     working  global route        -15.8    --       --        0         --     --
+1.2 ECO r4: strings of flops  working  GDS                 +35.6    0        +1.4 sh.  0         0      9,689 um2
+1.2 ECO r5: port leaves free  1ddd1cb  GDS                 +35.7    0        +1.3 sh.  0         0      --
 ============================  =======  ==================  =======  =======  ========  ========  =====  =========
 
 Records
@@ -58,6 +61,8 @@ Records
 * Instance count against the plan, three attempts: `2026-12-22_instance_count.rst`_
 * Worst paths, buffer classes and the clk_adc controller: `2026-12-22_worst_paths.rst`_
 * Timing models against the block's own timing: `2026-12-22_timing_models.rst`_
+* Release 1.2, the peak-share ECO: `2026-12-23_eco_1_2.rst`_
+* Formal proofs of the 1.1 top and of 1.2 at r = 0: `2026-12-23_formal_top_and_eco.rst`_
 * Release 1.0 from a clean checkout: `2026-12-22_release.rst`_
 * Release 1.1, power and area recovery: `2026-12-23_release_1_1.rst`_
 * Equivalence of release 1.1 with 1.0: `2026-12-23_equivalence_1_1.rst`_
@@ -77,6 +82,8 @@ Records
 .. _2026-12-22_instance_count.rst: 2026-12-22_instance_count.rst
 .. _2026-12-22_worst_paths.rst: 2026-12-22_worst_paths.rst
 .. _2026-12-22_timing_models.rst: 2026-12-22_timing_models.rst
+.. _2026-12-23_eco_1_2.rst: 2026-12-23_eco_1_2.rst
+.. _2026-12-23_formal_top_and_eco.rst: 2026-12-23_formal_top_and_eco.rst
 .. _2026-12-22_release.rst: 2026-12-22_release.rst
 .. _2026-12-23_release_1_1.rst: 2026-12-23_release_1_1.rst
 .. _2026-12-23_equivalence_1_1.rst: 2026-12-23_equivalence_1_1.rst
