@@ -118,7 +118,8 @@ Mutants                                30/30, 16/20   30/30, 17/20   not run
 On r5 ``make measure`` reads 62,491 instances, insertion 290.8 ps (clk_adc) and
 233.4 ps (clk_dsp) at SS, and skew 63.1 and 31.2 ps. On r4 the scan shift,
 four-state and pulse checks passed on the routed netlist. A clean-checkout
-``make signoff SIGNOFF_FLAGS=--record`` of fec45ec was started and stopped
-during release 1.1's sign-off groups, so neither configuration has a recorded
-run of 1.2, and worst paths, power breakdown, buffer classes and the hand-off
+``make signoff SIGNOFF_FLAGS=--record`` of fec45ec gave SIGNOFF PASS for
+vologda_cfo (28 passed, with ``signoff/pending`` empty) and passed the scan,
+four-state and pulse checks on 1.1's netlist, and was stopped in 1.1's
+measurements before the ECO, so the ECO configuration has no recorded run, and worst paths, power breakdown, buffer classes and the hand-off
 views have not run on an ECO layout.
