@@ -49,6 +49,7 @@ function: macro-libs
 
 # The same groups of the ECO, on the patched sources
 ECO_SIGNOFF_CONFIG = signoff/vologda_cfo_eco.toml
+ECO_FLOW = $(ECO_BUILD)/flow
 eco-function: macro-libs eco-src
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco_function
 
@@ -74,8 +75,9 @@ place-checks-bad: $(FLOW_BUILD)/3_place.def
 	! $(PYTHON) scripts/place_checks.py --def $(FLOW_BUILD)/3_place.def --modes flow --sdc build/bad/unmatched.sdc --log build/bad/place_checks
 
 # Worst slack of each port group, read from the sign-off run's timing tables
+PORT_SLACK_RUN ?= build/signoff/vologda_cfo
 port-slack:
-	$(PYTHON) scripts/port_slack.py build/signoff/vologda_cfo/timing
+	$(PYTHON) scripts/port_slack.py $(PORT_SLACK_RUN)/timing
 
 # See it fail on a timing folder with no tables
 port-slack-bad:
@@ -132,9 +134,10 @@ $(FLOW_BUILD)/%.odb: FLOW_MAKE += -j 1
 function mutants coverage eco-function: SIGNOFF := nice -n 10 $(SIGNOFF)
 
 # Small pictures for the README and runs/, reduced to a few colours
-runs-pictures: $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/6_final.def
-	for stage in 3_place:placement 6_final:layout; do \
-	  PICTURE_LEFS='$(flow_lefs)' PICTURE_DEF=$(FLOW_BUILD)/$${stage%%:*}.def PICTURE_PNG=build/$${stage#*:}.png \
+# The placement is release 1.1's, which the ECO keeps, and the routed layout the ECO's.
+runs-pictures: $(FLOW_BUILD)/3_place.def $(ECO_FLOW)/6_final.def
+	for stage in $(FLOW_BUILD)/3_place:placement $(ECO_FLOW)/6_final:layout; do \
+	  PICTURE_LEFS='$(flow_lefs)' PICTURE_DEF=$${stage%%:*}.def PICTURE_PNG=build/$${stage#*:}.png \
 	    PICTURE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > build/$${stage#*:}.log 2>&1 || exit 1; \
 	  convert build/$${stage#*:}.png -colors 16 runs/$${stage#*:}.png; \
 	done
@@ -167,7 +170,6 @@ signoff: macro-libs final
 
 # The own checks on the ECO's routed netlist, beside its sign-off run
 # The placement figures at global placement stay release 1.1's, which the ECO keeps.
-ECO_FLOW = $(ECO_BUILD)/flow
 eco-checks:
 	status=0; \
 	rm -f $(SCAN_NETLIST); \
@@ -179,6 +181,7 @@ eco-checks:
 	  PULSES_BUILD=$(abspath build/pulses_eco) || status=1; \
 	$(MAKE) --no-print-directory measure MEASURE_DEF=$(ECO_FLOW)/6_final.def MEASURE_CTS_ODB=$(ECO_FLOW)/6_final.odb \
 	  MEASURE_CTS_DEF=$(ECO_FLOW)/6_final.def MEASURE_BUILD=build/measure_eco || status=1; \
+	$(MAKE) --no-print-directory port-slack PORT_SLACK_RUN=build/signoff/vologda_cfo-eco || status=1; \
 	$(MAKE) --no-print-directory worst-paths worst-paths-bad WORST_FLOW=$(ECO_FLOW) WORST_SIGNOFF=build/signoff/vologda_cfo-eco \
 	  WORST_BUILD=build/worst_paths_eco WORST_JOBS=6 || status=1; \
 	$(MAKE) --no-print-directory power-breakdown power-breakdown-bad POWER_RUN=build/signoff/vologda_cfo-eco || status=1; \

@@ -13,6 +13,10 @@ KINDS = {
     "hold": re.compile(r"^hold\d+$"),
     "repair": re.compile(r"^rebuffer\d+$"),
     "slew": re.compile(r"^load_slew\d+$"),
+    # An ECO's own cells: hold cells on ports and new scan links, and the cells of its
+    # repair, which the ECO renames whatever the repair had called them
+    "eco_hold": re.compile(r"^eco_(hold_\w+|link_\d+)$"),
+    "eco_repair": re.compile(r"^eco_repair_\d+$"),
 }
 TIE_CELL = re.compile(r"^TIE(HI|LO)")
 # Clock and mode pins, which start no data path
@@ -266,6 +270,8 @@ class Design:
 
 def buffer_class(design, name):
     """Classify a buffer by the paths that it lies on: their start points and end pins."""
+    if not design.is_buffer(name):
+        return "gates added by the repair, not buffers"
     sinks = design.sinks(name)
     kinds = {design.sink_kind(sink) for sink in sinks}
     starts = design.cone(design.pins[name]["A"])
