@@ -7,14 +7,20 @@ bursts on its west edge on clk_adc, derotates them and sends them out of its
 east edge on clk_dsp 390 clk_dsp cycles later, with a register port and the
 test pins on its south edge.
 
-The block is signed off: a whole sign-off run on the routed design of release
-1.1 from a clean checkout gave SIGNOFF PASS, and the project's own checks on
-the routed netlist passed (runs/2026-12-23_release_1_1.rst). The figures in
-these notes come from that run unless another run is named. Release 1.1 keeps
-the outline, the pins and their layers, and the macro places and orientations
-of release 1.0, so a chip floorplan made for 1.0 takes it unchanged. Figures that rest on the
-register-file macros' single typical timing view or on their estimated power
-are marked as estimates.
+The block is signed off. Release 1.2 adds the peak-share test (Vologda-CFO
+interface, section Peak-share test) by a functional ECO on release 1.1's
+routed database. ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+of commit 3aa1332 gave SIGNOFF PASS for release 1.1's routed design and for the
+ECO's (``vologda_cfo-eco``), the project's own checks passed on both routed
+netlists, and ``make handoff`` built and checked the views below from the
+ECO's database (runs/2026-12-23_eco_1_2.rst). The figures in these notes come
+from that run unless another run is named. Releases 1.1 and 1.2 keep the
+outline, the pins and their layers, and the macro places and orientations of
+release 1.0, so a chip floorplan made for 1.0 takes them unchanged. Release
+1.2 also keeps 1.1's placement and clock trees but for the ECO's own cells,
+and its timing views, netlist and parasitics replace 1.1's. Figures that rest
+on the register-file macros' single typical timing view or on their estimated
+power are marked as estimates.
 
 Outline and layers
 ------------------
@@ -66,8 +72,8 @@ clock pin's insertion delay.
    * - ``adc_*``
      - west
      - input delay 360 ps against clk_adc
-     - +167.7 ps
-     - +32.6 ps, +9.7 ps
+     - +166.5 ps
+     - +34.2 ps, +11.2 ps
    * - ``dsp_*``
      - east
      - output delay 400 ps against clk_dsp
@@ -76,13 +82,13 @@ clock pin's insertion delay.
    * - ``cfg_*`` inputs
      - south
      - input delay 4.5 ns against clk_cfg
-     - +4,728 ps
-     - +53.2 ps, +17.7 ps
+     - +4,740 ps
+     - +50.9 ps, +17.9 ps
    * - ``cfg_*`` outputs
      - south
      - output delay 4.5 ns against clk_cfg
-     - +5,230 ps
-     - +155.6 ps, +69.5 ps
+     - +5,221 ps
+     - +156.1 ps, +69.6 ps
    * - ``scan_in``, ``scan_out``
      - south
      - 4.5 ns each way against scan_clk, shift mode only
@@ -90,9 +96,12 @@ clock pin's insertion delay.
      -
 
 The port slacks are the worst of func and capture, by clock and class, from
-``make worst-paths`` on the routed design with sign-off's parasitics. In shift
-mode, against scan_clk, the west inputs hold +7.6 ps at FF and the register
-port's inputs +3.8 ps at SS. The resets and ``test_capture``
+``make port-slack`` on the timing tables of the ECO's sign-off run, with
+sign-off's parasitics (run by hand on the clean checkout's results, before
+``make signoff`` ran it among the ECO's checks). In shift mode, against
+scan_clk, the west inputs hold +9.1 ps at FF (``adc_data[100]``) and the
+register port's inputs +1.3 ps at SS (``cfg_wdata[2]`` into
+``ctrl_derotate_enable``), from ``make worst-paths``. The resets and ``test_capture``
 are timed by a bound of one period of the clock that takes them, and
 ``test_mode`` and ``scan_en`` are static in every mode.
 
@@ -140,11 +149,15 @@ latency after a forward slip was 389 cycles in the testbench's slip run
 
 Sign-off applies a derate of 5% for on-chip variation (0.95 early, 1.05 late)
 and 10% on the register-file macros, whose only timing view is typical. The
-insertion delay from the clock pin, controller included, is 323.5 ps on
-clk_adc (at a delay-line write clock, with the registers at most 290.5 ps)
-and 233.4 ps on clk_dsp at SS, within the specification's 350 ps, and the
-skew among the registers of each fast domain is at most 36.7 ps and 31.2 ps
-(``make measure``).
+insertion delay from the clock pin, controller included, is 290.8 ps on
+clk_adc (at a delay-line write clock, with the registers from 227.4 to 290.5
+ps) and 233.4 ps on clk_dsp at SS, within the specification's 350 ps, and the
+skew among the registers of each fast domain is at most 63.1 ps and 31.2 ps
+(``make measure`` on the ECO's routed layout). clk_adc's skew was 36.7 ps in
+release 1.1. Two of the ECO's new bits of the clk_adc control copy
+(``fast_value[22]`` and ``[23]``) hang on the leaf that clocks the burst
+table's clock gate, which the tree drives early to make up for the gate, so
+they arrive first.
 
 Resets
 ------
@@ -331,10 +344,11 @@ Read the model of the corner that you time (SS for setup, SS and FF for
 hold), and count your own drivers and loads. The models carry the block's
 internal clock latency in their arcs, so give the block's clock pins your
 clock with no extra latency, and balance your own launching and capturing
-registers to the block's budget reference register. On the layout of
-release 1.0 its clock arrived at these times, measured from a clock pin driven
-by BUFx2_ASAP7_75t_R. They were not measured again on release 1.1, whose
-clock trees differ, so take the latency from the 1.1 models themselves:
+registers to the block's budget reference register. On the routed layout of
+release 1.2 its clock arrived at these times in func mode, with the 5% derates
+and measured from a clock pin driven by BUFx2_ASAP7_75t_R (``make handoff``,
+each corner in a session of its own; release 1.0's table differed by up to
+8 ps):
 
 .. list-table::
    :header-rows: 1
@@ -345,25 +359,25 @@ clock trees differ, so take the latency from the 1.1 models themselves:
      - TT, early to late
      - FF, early to late
    * - clk_adc
-     - 227.3 to 271.1 ps
-     - 178.3 to 208.8 ps
-     - 151.4 to 178.1 ps
+     - 220.0 to 263.1 ps
+     - 170.8 to 202.8 ps
+     - 145.8 to 170.9 ps
    * - clk_dsp
-     - 169.6 to 203.7 ps
-     - 130.9 to 156.7 ps
-     - 111.2 to 132.6 ps
+     - 168.7 to 203.5 ps
+     - 131.6 to 158.4 ps
+     - 113.1 to 135.2 ps
    * - clk_cfg
-     - 89.1 to 108.3 ps
-     - 67.9 to 81.7 ps
-     - 56.6 to 67.4 ps
+     - 92.7 to 112.7 ps
+     - 70.6 to 84.6 ps
+     - 58.5 to 69.7 ps
 
 Read at the chip level in OpenSTA with the specification's budgets, each
 model gives the worst setup and hold slack of ``adc_*``, ``dsp_*`` and
 ``cfg_*`` within 5 ps above and 10 ps below the block's own timing at that
-corner, and ``make handoff`` checks this at every build. In the release 1.1
-run the largest differences were +2.2 ps on ``cfg_*`` outputs and -2.5 ps on
-``dsp_*`` hold, both at SS (runs/2026-12-23_release_1_1.rst, and
-runs/2026-12-22_timing_models.rst for the method). A
+corner, and ``make handoff`` checks this at every build. In the release 1.2
+run the largest differences were -4.9 ps on ``dsp_*`` setup and +2.7 ps on
+``cfg_*`` output setup, both at SS (runs/excerpts/own_checks_release_1_2.txt,
+and runs/2026-12-22_timing_models.rst for the method). A
 model may read less slack than the block, because the block credits clock
 reconvergence between its reference register and its port registers, which
 your registers can't share. The models hold no shift or capture timing: time
@@ -404,7 +418,10 @@ database of release 1.0. Those of the release 1.0 SDC files come from the same
 check, run by hand on the files that the release delivered. On the routed
 database of release 1.1, ``make handoff`` in the clean checkout found every
 one of the 11,315 register clock pins clocked in each of the three modes
-(runs/excerpts/own_checks_release_1_1.txt).
+(runs/excerpts/own_checks_release_1_1.txt), and on the ECO's routed database
+of release 1.2 every one of 11,423 (108 new registers): clk_adc 8,017, clk_dsp
+3,203 and clk_cfg 203 in func and capture, scan_clk 11,413 in shift
+(runs/excerpts/own_checks_release_1_2.txt).
 
 .. list-table::
    :header-rows: 1

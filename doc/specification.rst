@@ -1250,7 +1250,14 @@ that database.
    net of its clock (the estimator's gated clock, the completion gate of the
    burst table, clk_adc or clk_cfg) that has taken fewer than four new
    registers and clocks no register loaded from an input port, because a later
-   clock on such a leaf costs that port's hold. The new registers of each domain are strung
+   clock on such a leaf costs that port's hold. The rule sees a register whose
+   data comes from a port through buffers alone, such as a west ingress
+   register, and not one behind a gate: the four ``PEAK_SHARE`` registers
+   joined the clk_cfg leaf of ``ctrl_derotate_enable``, whose hold in shift at
+   SS fell from +6.5 to +1.3 ps. It also counts a clock gate as a sink, so two
+   new bits of the clk_adc copy hang on the early leaf of the burst table's
+   clock gate, which raised clk_adc's register skew from 36.7 to 63.1 ps.
+   The new registers of each domain are strung
    in the order of a short walk and inserted behind the scan flip-flop of that
    domain nearest the string's first register, so clk_adc's chain 13 grows by
    100 flops to 382 and clk_cfg's chain 2 by 8 to 188. The scan shift

@@ -91,35 +91,102 @@ moved that macro's clock buffer to a nearer pin of its tree net; it changed
 the pin by 0.5 ps and was taken out, so the ECO leaves the tree as it is and
 the ECO's checks measure the routed layout.
 
+Hold at SS in shift
+-------------------
+
+Sign-off's slack group on r5 reads +1.3 ps of hold at SS in shift from
+``cfg_wdata[2]`` into ``u_regfile.ctrl_derotate_enable``, the same path that
+read +6.5 ps on release 1.1 (whose worst SS shift hold, +3.8 ps, was
+``cfg_wdata[30]`` into ``scratch[30]``). The path was timed again with
+OpenSTA on both routed layouts, with sign-off's parasitics and its written
+constraints of shift mode at SS, and the 5.2 ps split as follows:
+
+====================================================  ==========  ==========  =========
+Part of the path                                      1.1         r5          On slack
+====================================================  ==========  ==========  =========
+Budget reference pin (launch of the input delay)      232.5 ps    233.1 ps    +0.6 ps
+Port buffer ``input1265``, loads and delay            3, 42.1 ps  4, 40.5 ps  -1.6 ps
+``u_regfile._532_`` (AO221x1)                         44.8 ps     45.2 ps     +0.4 ps
+Capture clock at the register (leaf 5 of clk_cfg)     301.7 ps    304.7 ps    -3.0 ps
+Library hold time (clock slew 22.2 to 27.3 ps)        5.3 ps      6.9 ps      -1.6 ps
+Slack                                                 +6.5 ps     +1.3 ps     -5.2 ps
+====================================================  ==========  ==========  =========
+
+The four new ``PEAK_SHARE`` registers hang on ``clknet_leaf_5`` of the clk_cfg
+tree, which clocks ``ctrl_derotate_enable``: it went from 17 sinks and 9.7 fF
+to 21 sinks and 12.8 fF, which delays and slows its clock. The stage's leaf
+rule keeps new registers off leaves that clock a register whose data comes
+from an input port through buffers alone (the west ingress registers), but
+the register file's registers take their data through a write multiplexer,
+so the rule does not see them. The port net of ``cfg_wdata[2]`` gained
+``peak_share[2]`` as a load and was routed again shorter, which took another
+1.6 ps. The target is 0 ps and is met; no hold cell was added for it.
+
 Results
 -------
 
-The last layout, r5, is ``make eco`` of commit 1ddd1cb's flow. Sign-off's
-slack, electrical, frozen, parasitics, structure and equivalence groups passed
-on it. The whole sign-off run, r4, was on the layout before it, whose only
-difference is that four new registers could join a leaf of port registers; it
-passed 28 groups and failed frozen (two exception patterns that matched
-nothing, since corrected) and record (written only by a ``--record`` run).
+The layouts r1 to r5 were built in the working tree; r5 is ``make eco`` of
+commit 1ddd1cb's flow, and sign-off's slack, electrical, frozen, parasitics,
+structure and equivalence groups passed on it. r4, the layout before it, got a
+whole sign-off run, which passed 28 groups and failed frozen (two exception
+patterns that matched nothing, since corrected) and record (written only by a
+``--record`` run). The flow did not change after 1ddd1cb.
 
-=====================================  =============  =============  =============
-Figure                                 1.1            r4             r5
-=====================================  =============  =============  =============
-Setup at SS                            +38.5 ps       +35.6 ps       +35.7 ps
-Hold at FF, shift                      +7.6 ps        +8.2 ps        +9.1 ps
-Hold at FF, func                       +9.7 ps        +10.3 ps       +11.2 ps
-Hold at SS, shift                      +3.8 ps        +1.4 ps        +1.3 ps
-Cells added, removed, moved, resized   --             825, 25, 0, 0  836, 25, 0, 0
-Nets rerouted                          --             1,259          1,281
-Standard-cell area                     9,589.1 um2    9,689.1 um2    not run
-Power, workload                        52.30 mW       52.45 mW       not run
-Mutants                                30/30, 16/20   30/30, 17/20   not run
-=====================================  =============  =============  =============
+The release run is ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of 3aa1332 into an empty build folder (12:39 to 14:10 on 15 cores).
+It rebuilt release 1.1 to GDS and gave SIGNOFF PASS for ``vologda_cfo`` (28
+passed), ran the own checks and the formal proofs of 1.1, ran the ECO, whose
+layout came out the same as r5 (the same slacks, cell counts and nets), gave
+SIGNOFF PASS for ``vologda_cfo-eco`` (29 passed, frozen and goals among them,
+``signoff/pending`` empty), ran the own checks on the ECO's routed netlist and
+built and checked the hand-off views from the ECO's database. Both runs wrote
+their figures to runs/signoff.csv. ``signoff run signoff/vologda_cfo_eco.toml
+--release`` then ran on the same results with its own output folder
+(runs/excerpts/release_run_1_2.txt). The excerpts are
+runs/excerpts/signoff_release_1_2.txt and own_checks_release_1_2.txt.
 
-On r5 ``make measure`` reads 62,491 instances, insertion 290.8 ps (clk_adc) and
-233.4 ps (clk_dsp) at SS, and skew 63.1 and 31.2 ps. On r4 the scan shift,
-four-state and pulse checks passed on the routed netlist. A clean-checkout
-``make signoff SIGNOFF_FLAGS=--record`` of fec45ec gave SIGNOFF PASS for
-vologda_cfo (28 passed, with ``signoff/pending`` empty) and passed the scan,
-four-state and pulse checks on 1.1's netlist, and was stopped in 1.1's
-measurements before the ECO, so the ECO configuration has no recorded run, and worst paths, power breakdown, buffer classes and the hand-off
-views have not run on an ECO layout.
+=====================================  ===============  ===============  =============
+Figure                                 1.1, clean run   ECO, clean run   r4
+=====================================  ===============  ===============  =============
+Setup at SS                            +38.5 ps         +35.7 ps         +35.6 ps
+Hold at FF, shift                      +7.6 ps          +9.1 ps          +8.2 ps
+Hold at FF, func                       +9.7 ps          +11.2 ps         +10.3 ps
+Hold at SS, shift                      +3.8 ps          +1.3 ps          +1.4 ps
+Cells added, removed, moved, resized   --               836, 25, 0, 0    825, 25, 0, 0
+Nets rerouted                          --               1,281            1,259
+Standard-cell area                     9,589.1 um2      9,689.8 um2      9,689.1 um2
+Power, workload                        52.30 mW         52.46 mW         52.45 mW
+Static IR drop, worse rail             1.15%            1.15%            1.15%
+Instances (``make measure``)           61,680           62,491           --
+Insertion delay at SS, adc / dsp       290.8 / 233.4    290.8 / 233.4    --
+Register skew, adc / dsp               36.7 / 31.2 ps   63.1 / 31.2 ps   --
+Mutants, all / control                 30/30, 16/20     30/30, 17/20     30/30, 17/20
+Coverage, lines / branches             99.2 / 98.6%     99.4 / 98.8%     99.4 / 98.8%
+=====================================  ===============  ===============  =============
+
+1.1's insertion delay at SS is read here on its routed layout; ``make signoff``
+reads 1.1's on the layout after the clock tree (323.5 ps), as the section
+above says. The 836 added cells are the 108 new scan flip-flops, 588 gates
+copied from the patched netlist, 25 hold cells (five on west inputs, 20 on the
+new scan links) and 115 cells of the stage's repair. The repair rebuilt three
+copied cones and so replaced 5 of the 593 copied gates with 3 gates of its
+own; the other 112 are buffers and inverters, ``make buffer-classes`` on the
+ECO netlist gives their paths. The 25 removed cells are the replaced cones'
+dead gates. ``cells_moved`` and ``cells_resized`` are 0, because every start
+cell stayed locked and ``dont_touch``.
+
+On the ECO's routed netlist the scan shift passed through all 40 chains (the
+longest 382 flops), and the four-state and pulse checks passed. ``make
+worst-paths`` agreed with sign-off within 1 ps in every mode and corner.
+``make eco-proof`` proved the four patched units and the top equal to 1.1 at
+r = 0 and failed on its bad input. The timing models of the hand-off read each
+port group within +5/-10 ps of the block at SS, TT and FF (the largest
+difference -4.9 ps on ``dsp_*`` setup at SS), and the hand-off SDCs clock all
+11,423 register clock pins in each mode.
+
+Sign-off's mutants on the patched RTL: 30 of 30 and 17 of 20, with 15 and 103
+replaced by its own proof. The survivors 95, 106 and 110 are the ones of 1.1's
+draw, in files that the patch leaves as they are: ``make refine-mutants``
+proves 95 and 106 changeless, and ``make ring-mutants`` sees the datapath unit
+bench catch 110. The new lines are all covered; the uncovered points are
+those of 1.1.

@@ -40,6 +40,7 @@ Release 1.1, clean checkout   36886dc  GDS                 +38.5    0        +3.
 1.2 ECO d: pipelined test     working  global route        -15.8    --       --        0         --     --
 1.2 ECO r4: strings of flops  working  GDS                 +35.6    0        +1.4 sh.  0         0      9,689 um2
 1.2 ECO r5: port leaves free  1ddd1cb  GDS                 +35.7    0        +1.3 sh.  0         0      --
+Release 1.2, clean checkout   3aa1332  GDS                 +35.7    0        +1.3 sh.  0         0      9,690 um2
 ============================  =======  ==================  =======  =======  ========  ========  =====  =========
 
 Records
@@ -61,7 +62,7 @@ Records
 * Instance count against the plan, three attempts: `2026-12-22_instance_count.rst`_
 * Worst paths, buffer classes and the clk_adc controller: `2026-12-22_worst_paths.rst`_
 * Timing models against the block's own timing: `2026-12-22_timing_models.rst`_
-* Release 1.2, the peak-share ECO: `2026-12-23_eco_1_2.rst`_
+* Release 1.2, the peak-share ECO and its clean-checkout sign-off: `2026-12-23_eco_1_2.rst`_
 * Formal proofs of the 1.1 top and of 1.2 at r = 0: `2026-12-23_formal_top_and_eco.rst`_
 * Release 1.0 from a clean checkout: `2026-12-22_release.rst`_
 * Release 1.1, power and area recovery: `2026-12-23_release_1_1.rst`_
