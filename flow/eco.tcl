@@ -313,7 +313,9 @@ proc clock_leaves {net} {
         if {[[$inst getFirstOutput] getNet] ne "NULL"} {
           lappend pending [[$inst getFirstOutput] getNet]
         }
-      } elseif {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+      } elseif {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK" &&
+                ![string match ICG* [[$inst getMaster] getName]]} {
+        # A clock gate is no sink: the tree drives its leaf early to make up for the gate.
         lappend sinks [pin_point $iterm]
       }
     }
