@@ -10,7 +10,7 @@ test pins on its south edge.
 The block is signed off. Release 1.2 adds the peak-share test (Vologda-CFO
 interface, section Peak-share test) by a functional ECO on release 1.1's
 routed database. ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
-of commit 3aa1332 gave SIGNOFF PASS for release 1.1's routed design and for the
+of commit 24baf6f gave SIGNOFF PASS for release 1.1's routed design and for the
 ECO's (``vologda_cfo-eco``), the project's own checks passed on both routed
 netlists, and ``make handoff`` built and checked the views below from the
 ECO's database (runs/2026-12-23_eco_1_2.rst). The figures in these notes come
@@ -72,8 +72,8 @@ clock pin's insertion delay.
    * - ``adc_*``
      - west
      - input delay 360 ps against clk_adc
-     - +166.5 ps
-     - +34.2 ps, +11.2 ps
+     - +166.8 ps
+     - +34.6 ps, +11.3 ps
    * - ``dsp_*``
      - east
      - output delay 400 ps against clk_dsp
@@ -82,8 +82,8 @@ clock pin's insertion delay.
    * - ``cfg_*`` inputs
      - south
      - input delay 4.5 ns against clk_cfg
-     - +4,740 ps
-     - +50.9 ps, +17.9 ps
+     - +4,739 ps
+     - +51.3 ps, +18.0 ps
    * - ``cfg_*`` outputs
      - south
      - output delay 4.5 ns against clk_cfg
@@ -97,10 +97,8 @@ clock pin's insertion delay.
 
 The port slacks are the worst of func and capture, by clock and class, from
 ``make port-slack`` on the timing tables of the ECO's sign-off run, with
-sign-off's parasitics (run by hand on the clean checkout's results, before
-``make signoff`` ran it among the ECO's checks). In shift mode, against
-scan_clk, the west inputs hold +9.1 ps at FF (``adc_data[100]``) and the
-register port's inputs +1.3 ps at SS (``cfg_wdata[2]`` into
+sign-off's parasitics. In shift mode, against scan_clk, the west inputs hold
++9.1 ps at FF (``adc_data[100]``) and the register port's inputs +2.7 ps at SS (``cfg_wdata[2]`` into
 ``ctrl_derotate_enable``), from ``make worst-paths``. The resets and ``test_capture``
 are timed by a bound of one period of the clock that takes them, and
 ``test_mode`` and ``scan_en`` are static in every mode.
@@ -150,14 +148,11 @@ latency after a forward slip was 389 cycles in the testbench's slip run
 Sign-off applies a derate of 5% for on-chip variation (0.95 early, 1.05 late)
 and 10% on the register-file macros, whose only timing view is typical. The
 insertion delay from the clock pin, controller included, is 290.8 ps on
-clk_adc (at a delay-line write clock, with the registers from 227.4 to 290.5
+clk_adc (at a delay-line write clock, with the registers from 259.2 to 290.5
 ps) and 233.4 ps on clk_dsp at SS, within the specification's 350 ps, and the
-skew among the registers of each fast domain is at most 63.1 ps and 31.2 ps
-(``make measure`` on the ECO's routed layout). clk_adc's skew was 36.7 ps in
-release 1.1. Two of the ECO's new bits of the clk_adc control copy
-(``fast_value[22]`` and ``[23]``) hang on the leaf that clocks the burst
-table's clock gate, which the tree drives early to make up for the gate, so
-they arrive first.
+skew among the registers of each fast domain is at most 36.7 ps and 31.2 ps
+(``make measure`` on the ECO's routed layout, the worse of SS and FF), as in
+release 1.1.
 
 Resets
 ------
@@ -348,7 +343,7 @@ registers to the block's budget reference register. On the routed layout of
 release 1.2 its clock arrived at these times in func mode, with the 5% derates
 and measured from a clock pin driven by BUFx2_ASAP7_75t_R (``make handoff``,
 each corner in a session of its own; release 1.0's table differed by up to
-8 ps):
+8.1 ps):
 
 .. list-table::
    :header-rows: 1
@@ -359,9 +354,9 @@ each corner in a session of its own; release 1.0's table differed by up to
      - TT, early to late
      - FF, early to late
    * - clk_adc
-     - 220.0 to 263.1 ps
-     - 170.8 to 202.8 ps
-     - 145.8 to 170.9 ps
+     - 220.0 to 263.0 ps
+     - 170.9 to 202.6 ps
+     - 145.2 to 171.5 ps
    * - clk_dsp
      - 168.7 to 203.5 ps
      - 131.6 to 158.4 ps
@@ -375,7 +370,7 @@ Read at the chip level in OpenSTA with the specification's budgets, each
 model gives the worst setup and hold slack of ``adc_*``, ``dsp_*`` and
 ``cfg_*`` within 5 ps above and 10 ps below the block's own timing at that
 corner, and ``make handoff`` checks this at every build. In the release 1.2
-run the largest differences were -4.9 ps on ``dsp_*`` setup and +2.7 ps on
+run the largest differences were -4.9 ps on ``dsp_*`` setup and +2.8 ps on
 ``cfg_*`` output setup, both at SS (runs/excerpts/own_checks_release_1_2.txt,
 and runs/2026-12-22_timing_models.rst for the method). A
 model may read less slack than the block, because the block credits clock

@@ -1254,9 +1254,10 @@ that database.
    data comes from a port through buffers alone, such as a west ingress
    register, and not one behind a gate: the four ``PEAK_SHARE`` registers
    joined the clk_cfg leaf of ``ctrl_derotate_enable``, whose hold in shift at
-   SS fell from +6.5 to +1.3 ps. It also counts a clock gate as a sink, so two
-   new bits of the clk_adc copy hang on the early leaf of the burst table's
-   clock gate, which raised clk_adc's register skew from 36.7 to 63.1 ps.
+   SS fell from +6.5 to +2.7 ps. Only flip-flops count as a leaf's sinks: a
+   leaf that clocks only a clock gate is driven early to make up for the gate,
+   and two new registers hung on one raised clk_adc's register skew from 36.7
+   to 63.1 ps on an earlier layout.
    The new registers of each domain are strung
    in the order of a short walk and inserted behind the scan flip-flop of that
    domain nearest the string's first register, so clk_adc's chain 13 grows by

@@ -78,6 +78,17 @@ h. The next layout missed hold at SS in shift by 1.4 ps (``cfg_wdata[2]`` into
    ``word_data[59:48]``), whose later clock took the ports' hold. The stage now
    hangs at most four new registers on a leaf and none on a leaf that clocks a
    register loaded from an input port.
+i. A whole clean-checkout sign-off of 3aa1332 (the flow of r5) passed for both
+   configurations, and its ``make measure`` read clk_adc's register skew at
+   63.1 ps against 36.7 ps in 1.1. The new ``fast_value[22]`` and ``[23]``
+   hung on ``clknet_leaf_2_u_adc_clock_root``, whose only sink was the burst
+   table's clock gate: the stage counted the gate as a sink, and the tree
+   drives that leaf early to make up for the gate, so the two registers
+   arrived 32 ps before any other. The stage now counts only flip-flops (r6,
+   commit 24baf6f): they joined ``clknet_leaf_39``, a leaf of the copy's own
+   registers, the skew went back to 36.7 ps at FF and 31.3 ps at SS, and
+   sign-off's slack group read hold at SS in shift +2.7 ps where r5 read
+   +1.3 ps, with setup and hold at FF unchanged and one more repair cell.
 
 Release 1.1's insertion delay
 -----------------------------
@@ -122,58 +133,67 @@ so the rule does not see them. The port net of ``cfg_wdata[2]`` gained
 ``peak_share[2]`` as a load and was routed again shorter, which took another
 1.6 ps. The target is 0 ps and is met; no hold cell was added for it.
 
+On r6, the layout of the release, the same path reads +2.7 ps. Its capture
+clock is as on r5 (303.7 ps at the leaf buffer, 21 sinks), and the 1.4 ps
+come from the budget's reference register, another one at 234.0 ps (+0.9 ps),
+and from the port buffer and the gate, 0.5 ps slower on the net as routed
+again.
+
 Results
 -------
 
-The layouts r1 to r5 were built in the working tree; r5 is ``make eco`` of
-commit 1ddd1cb's flow, and sign-off's slack, electrical, frozen, parasitics,
-structure and equivalence groups passed on it. r4, the layout before it, got a
-whole sign-off run, which passed 28 groups and failed frozen (two exception
-patterns that matched nothing, since corrected) and record (written only by a
-``--record`` run). The flow did not change after 1ddd1cb.
+The layouts r1 to r6 were built in the working tree; r5 is ``make eco`` of
+commit 1ddd1cb's flow and r6 of 24baf6f's. r4 got a whole sign-off run, which
+passed 28 groups and failed frozen (two exception patterns that matched
+nothing, since corrected) and record (written only by a ``--record`` run).
+Sign-off's slack, electrical, frozen, parasitics, structure and equivalence
+groups passed on r5 and r6.
 
-The release run is ``make signoff SIGNOFF_FLAGS=--record`` from a clean
-checkout of 3aa1332 into an empty build folder (12:39 to 14:10 on 15 cores).
-It rebuilt release 1.1 to GDS and gave SIGNOFF PASS for ``vologda_cfo`` (28
-passed), ran the own checks and the formal proofs of 1.1, ran the ECO, whose
-layout came out the same as r5 (the same slacks, cell counts and nets), gave
-SIGNOFF PASS for ``vologda_cfo-eco`` (29 passed, frozen and goals among them,
+Two clean-checkout runs of ``make signoff SIGNOFF_FLAGS=--record`` followed,
+each into an empty build folder on 15 cores. The first, of 3aa1332 (the flow of
+r5), passed both configurations, the own checks and the release run, and
+showed the skew of attempt i. The second, of 24baf6f (15:17 to 16:47), is the
+release run: it rebuilt
+release 1.1 to GDS and gave SIGNOFF PASS for ``vologda_cfo`` (28 passed), ran
+the own checks and the formal proofs of 1.1, ran the ECO, whose layout came
+out the same as r6 (the same slacks, cell counts and nets), gave SIGNOFF PASS
+for ``vologda_cfo-eco`` (29 passed, frozen and goals among them,
 ``signoff/pending`` empty), ran the own checks on the ECO's routed netlist and
-built and checked the hand-off views from the ECO's database. Both runs wrote
-their figures to runs/signoff.csv. ``signoff run signoff/vologda_cfo_eco.toml
---release`` then ran on the same results with its own output folder
-(runs/excerpts/release_run_1_2.txt). The excerpts are
+built and checked the hand-off views from the ECO's database. Both
+configurations wrote their figures to runs/signoff.csv. ``signoff run
+signoff/vologda_cfo_eco.toml --release`` then ran on the same results with its
+own output folder (runs/excerpts/release_run_1_2.txt). The other excerpts are
 runs/excerpts/signoff_release_1_2.txt and own_checks_release_1_2.txt.
 
-=====================================  ===============  ===============  =============
-Figure                                 1.1, clean run   ECO, clean run   r4
-=====================================  ===============  ===============  =============
-Setup at SS                            +38.5 ps         +35.7 ps         +35.6 ps
-Hold at FF, shift                      +7.6 ps          +9.1 ps          +8.2 ps
-Hold at FF, func                       +9.7 ps          +11.2 ps         +10.3 ps
-Hold at SS, shift                      +3.8 ps          +1.3 ps          +1.4 ps
-Cells added, removed, moved, resized   --               836, 25, 0, 0    825, 25, 0, 0
-Nets rerouted                          --               1,281            1,259
-Standard-cell area                     9,589.1 um2      9,689.8 um2      9,689.1 um2
-Power, workload                        52.30 mW         52.46 mW         52.45 mW
+=====================================  ===============  ===============  ===============
+Figure                                 1.1, clean run   ECO, 24baf6f     ECO, 3aa1332
+=====================================  ===============  ===============  ===============
+Setup at SS                            +38.5 ps         +35.7 ps         +35.7 ps
+Hold at FF, shift                      +7.6 ps          +9.1 ps          +9.1 ps
+Hold at FF, func                       +9.7 ps          +11.3 ps         +11.2 ps
+Hold at SS, shift                      +3.8 ps          +2.7 ps          +1.3 ps
+Cells added, removed, moved, resized   --               837, 25, 0, 0    836, 25, 0, 0
+Nets rerouted                          --               1,285            1,281
+Standard-cell area                     9,589.1 um2      9,689.8 um2      9,689.8 um2
+Power, workload                        52.30 mW         52.46 mW         52.46 mW
 Static IR drop, worse rail             1.15%            1.15%            1.15%
-Instances (``make measure``)           61,680           62,491           --
-Insertion delay at SS, adc / dsp       290.8 / 233.4    290.8 / 233.4    --
-Register skew, adc / dsp               36.7 / 31.2 ps   63.1 / 31.2 ps   --
+Instances (``make measure``)           61,680           62,492           62,491
+Insertion delay at SS, adc / dsp       290.8 / 233.4    290.8 / 233.4    290.8 / 233.4
+Register skew, adc / dsp               36.7 / 31.2 ps   36.7 / 31.2 ps   63.1 / 31.2 ps
 Mutants, all / control                 30/30, 16/20     30/30, 17/20     30/30, 17/20
 Coverage, lines / branches             99.2 / 98.6%     99.4 / 98.8%     99.4 / 98.8%
-=====================================  ===============  ===============  =============
+=====================================  ===============  ===============  ===============
 
 1.1's insertion delay at SS is read here on its routed layout; ``make signoff``
 reads 1.1's on the layout after the clock tree (323.5 ps), as the section
-above says. The 836 added cells are the 108 new scan flip-flops, 588 gates
+above says. The 837 added cells are the 108 new scan flip-flops, 588 gates
 copied from the patched netlist, 25 hold cells (five on west inputs, 20 on the
-new scan links) and 115 cells of the stage's repair. The repair rebuilt three
+new scan links) and 116 cells of the stage's repair. The repair rebuilt three
 copied cones and so replaced 5 of the 593 copied gates with 3 gates of its
-own; the other 112 are buffers and inverters, ``make buffer-classes`` on the
-ECO netlist gives their paths. The 25 removed cells are the replaced cones'
-dead gates. ``cells_moved`` and ``cells_resized`` are 0, because every start
-cell stayed locked and ``dont_touch``.
+own; the other 113 are buffers and inverters, and ``make buffer-classes`` on
+the ECO netlist gives their paths. The 25 removed cells are the replaced
+cones' dead gates. ``cells_moved`` and ``cells_resized`` are 0, because every
+start cell stayed locked and ``dont_touch``.
 
 On the ECO's routed netlist the scan shift passed through all 40 chains (the
 longest 382 flops), and the four-state and pulse checks passed. ``make
@@ -187,6 +207,6 @@ difference -4.9 ps on ``dsp_*`` setup at SS), and the hand-off SDCs clock all
 Sign-off's mutants on the patched RTL: 30 of 30 and 17 of 20, with 15 and 103
 replaced by its own proof. The survivors 95, 106 and 110 are the ones of 1.1's
 draw, in files that the patch leaves as they are: ``make refine-mutants``
-proves 95 and 106 changeless, and ``make ring-mutants`` sees the datapath unit
-bench catch 110. The new lines are all covered; the uncovered points are
-those of 1.1.
+(in the run) proves 95 and 106 changeless, and ``make ring-mutants`` (run by
+hand on the first clean checkout) saw the datapath unit bench catch 110. The
+new lines are all covered; the uncovered points are those of 1.1.

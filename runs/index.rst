@@ -40,7 +40,9 @@ Release 1.1, clean checkout   36886dc  GDS                 +38.5    0        +3.
 1.2 ECO d: pipelined test     working  global route        -15.8    --       --        0         --     --
 1.2 ECO r4: strings of flops  working  GDS                 +35.6    0        +1.4 sh.  0         0      9,689 um2
 1.2 ECO r5: port leaves free  1ddd1cb  GDS                 +35.7    0        +1.3 sh.  0         0      --
-Release 1.2, clean checkout   3aa1332  GDS                 +35.7    0        +1.3 sh.  0         0      9,690 um2
+1.2 clean checkout, r5 flow   3aa1332  GDS                 +35.7    0        +1.3 sh.  0         0      9,690 um2
+1.2 ECO r6: no gate leaves    24baf6f  GDS                 +35.7    0        +2.7 sh.  0         0      --
+Release 1.2, clean checkout   24baf6f  GDS                 +35.7    0        +2.7 sh.  0         0      9,690 um2
 ============================  =======  ==================  =======  =======  ========  ========  =====  =========
 
 Records

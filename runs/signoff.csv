@@ -18,16 +18,16 @@ vologda_cfo,wire_length_um,332799
 vologda_cfo-eco,bench_latency_max_cycles,390
 vologda_cfo-eco,bench_latency_spread_cycles,0
 vologda_cfo-eco,bench_samples_per_cycle,16
-vologda_cfo-eco,cell_area_um2,9689.8
+vologda_cfo-eco,cell_area_um2,9689.78
 vologda_cfo-eco,core_area_um2,22873.1
 vologda_cfo-eco,die_area_um2,24273.3
 vologda_cfo-eco,excepted_endpoints,812
 vologda_cfo-eco,exceptions,23
-vologda_cfo-eco,hold_slack_ns,0.001286
+vologda_cfo-eco,hold_slack_ns,0.00271
 vologda_cfo-eco,max_delays_ns,10.8
 vologda_cfo-eco,period_ns,0.8
-vologda_cfo-eco,power_mw,52.4587
-vologda_cfo-eco,setup_slack_ns,0.035725
+vologda_cfo-eco,power_mw,52.4583
+vologda_cfo-eco,setup_slack_ns,0.035724
 vologda_cfo-eco,synth_cells,58117
 vologda_cfo-eco,timed_endpoints,71510
-vologda_cfo-eco,wire_length_um,343492
+vologda_cfo-eco,wire_length_um,343474
