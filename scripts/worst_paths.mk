@@ -43,3 +43,37 @@ worst-paths-bad:
 	grep -q '^worst_paths: FAIL, func SS setup: worst .* sign-off .* ps$$' $(worst_bad)/altered.log
 	grep -q '^worst_paths: FAIL, shift FF hold: no worst min line' $(worst_bad)/altered.log
 	@echo "worst_paths: every bad input failed, as it must"
+
+# Worst setup at SS in func mode with sign-off's parasitics and with the flow's own extraction
+# The flow's final report times the layout on its own SPEF, and this shows how far that alone moves the slack.
+PARASITICS_FLOW_SPEF ?= $(flow_results)/6_final.spef
+PARASITICS_BUILD     ?= build/parasitics_compare
+parasitics_compare = $(WORST_PYTHON) $(WORST_DIR)/parasitics_compare.py --flow $(WORST_FLOW) --macros $(WORST_MACROS) \
+  --platform $(WORST_PLATFORM) --openroad $(WORST_OPENROAD) --timeout $(WORST_TIMEOUT) --signoff $(WORST_SIGNOFF)
+
+.PHONY: parasitics-compare parasitics-compare-bad
+
+parasitics-compare:
+	mkdir -p $(PARASITICS_BUILD)
+	$(parasitics_compare) --flow-spef $(PARASITICS_FLOW_SPEF) --out $(PARASITICS_BUILD) > $(PARASITICS_BUILD).log; \
+	  status=$$?; cat $(PARASITICS_BUILD).log; test $$status -eq 0
+
+# See the comparison fail on a missing flow SPEF, on a SPEF in other units, and on the last run's tables
+# with the worst setup line taken out of one
+parasitics-compare-bad:
+	rm -rf $(PARASITICS_BUILD)_bad
+	mkdir -p $(PARASITICS_BUILD)_bad
+	! $(parasitics_compare) --flow-spef $(PARASITICS_BUILD)_bad/none.spef --out $(PARASITICS_BUILD)_bad/none \
+	  > $(PARASITICS_BUILD)_bad/none.log
+	grep -q '^parasitics: FAIL, missing .*none.spef$$' $(PARASITICS_BUILD)_bad/none.log
+	sed 's/^\*C_UNIT 1 PF/*C_UNIT 1 FF/' $(PARASITICS_FLOW_SPEF) > $(PARASITICS_BUILD)_bad/femto.spef
+	! $(parasitics_compare) --flow-spef $(PARASITICS_BUILD)_bad/femto.spef --out $(PARASITICS_BUILD)_bad/femto \
+	  > $(PARASITICS_BUILD)_bad/femto.log
+	grep -q '^parasitics: FAIL, .*femto.spef: units' $(PARASITICS_BUILD)_bad/femto.log
+	mkdir -p $(PARASITICS_BUILD)_bad/cut/signoff $(PARASITICS_BUILD)_bad/cut/flow
+	grep -v '^worst	setup' $(PARASITICS_BUILD)/signoff/func_SS.tsv > $(PARASITICS_BUILD)_bad/cut/signoff/func_SS.tsv
+	cp $(PARASITICS_BUILD)/flow/func_SS.tsv $(PARASITICS_BUILD)_bad/cut/flow/func_SS.tsv
+	! $(parasitics_compare) --flow-spef $(PARASITICS_FLOW_SPEF) --out $(PARASITICS_BUILD)_bad/cut --reuse \
+	  > $(PARASITICS_BUILD)_bad/cut.log
+	grep -q '^parasitics: FAIL, .*cut/signoff/func_SS.tsv has no worst setup' $(PARASITICS_BUILD)_bad/cut.log
+	@echo "parasitics: every bad input failed, as it must"
