@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Worst setup at SS of one routed layout, timed once with sign-off's parasitics and once with the flow's
+"""Worst setup and hold of one routed layout, timed once with sign-off's parasitics and once with the flow's
 
 Both sessions are the worst-path sessions of scripts/worst_paths.tcl on the same DEF, Liberty and
-constraints; only the SPEF differs. The script also sums each SPEF's net capacitance and resistance.
+constraints; only the SPEF differs. The flow writes one SPEF for every corner, and sign-off one a corner.
+The script also sums each SPEF's net capacitance and resistance.
 """
 
 import argparse
@@ -64,12 +65,14 @@ def main():
     parser.add_argument("--out", type=pathlib.Path, required=True)
     parser.add_argument("--sdc", nargs="+", default=["constraints/vologda_cfo.sdc"], help="relative to the project")
     parser.add_argument("--mode", default="func")
+    parser.add_argument("--corners", nargs="+", default=["SS", "FF"], choices=sorted(worst_paths.CHECKS))
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a session")
     parser.add_argument("--reuse", action="store_true", help="compare the sessions' tables from an earlier run")
     arguments = parser.parse_args()
 
-    spefs = {"signoff": arguments.signoff / "parasitics" / "SS.spef", "flow": arguments.flow_spef}
+    spefs = {(source, corner): arguments.signoff / "parasitics" / f"{corner}.spef" if source == "signoff"
+             else arguments.flow_spef for source in SOURCES for corner in arguments.corners}
     for path in [arguments.flow / "6_final.def", *spefs.values()]:
         if not path.is_file() or path.stat().st_size == 0:
             print(f"parasitics: FAIL, missing {path}")
@@ -77,67 +80,70 @@ def main():
 
     # What the two SPEFs hold, read first, so that a SPEF in other units stops the comparison
     totals = {}
-    for source in SOURCES:
+    for key in sorted(set(spefs.values())):
         try:
-            totals[source] = spef_totals(spefs[source])
+            totals[key] = spef_totals(key)
         except ValueError as error:
             print(f"parasitics: FAIL, {error}")
             return 1
 
-    # One worst-path session for each SPEF, each in its own folder with the SPEF as parasitics/SS.spef
+    # One worst-path session for each SPEF and corner, each source in its own folder with parasitics/CORNER.spef
     sessions = {}
     for source in SOURCES:
         folder = arguments.out / source
         (folder / "parasitics").mkdir(parents=True, exist_ok=True)
-        link = folder / "parasitics" / "SS.spef"
-        link.unlink(missing_ok=True)
-        link.symlink_to(spefs[source].resolve())
+        for corner in arguments.corners:
+            link = folder / "parasitics" / f"{corner}.spef"
+            link.unlink(missing_ok=True)
+            link.symlink_to(spefs[source, corner].resolve())
         sessions[source] = types.SimpleNamespace(flow=arguments.flow, macros=arguments.macros, signoff=folder,
                                                  platform=arguments.platform, out=folder, sdc=arguments.sdc,
                                                  openroad=arguments.openroad, timeout=arguments.timeout)
     if arguments.reuse:
-        problems = {source: "" for source in SOURCES}
+        problems = {}
     else:
-        with concurrent.futures.ThreadPoolExecutor(max_workers=len(SOURCES)) as pool:
-            futures = {source: pool.submit(worst_paths.run_session, sessions[source], arguments.mode, "SS")
-                       for source in SOURCES}
-            problems = {source: future.result() for source, future in futures.items()}
-    failed = [f"{source}: {problem}" for source, problem in problems.items() if problem]
+        with concurrent.futures.ThreadPoolExecutor(max_workers=len(SOURCES) * len(arguments.corners)) as pool:
+            futures = {(source, corner): pool.submit(worst_paths.run_session, sessions[source], arguments.mode, corner)
+                       for source in SOURCES for corner in arguments.corners}
+            problems = {key: future.result() for key, future in futures.items()}
+    failed = [f"{key[0]}: {problem}" for key, problem in problems.items() if problem]
     if failed:
         for problem in failed:
             print(f"parasitics: FAIL, {problem}")
         return 1
 
-    # Worst setup of each clock and class with each SPEF
-    worst, paths = {}, {}
-    for source in SOURCES:
-        table = sessions[source].out / f"{arguments.mode}_SS.tsv"
-        try:
-            rows, _, overall = worst_paths.read_session(table, arguments.mode, "SS")
-        except (OSError, ValueError) as error:
-            print(f"parasitics: FAIL, {error}")
-            return 1
-        if "setup" not in overall:
-            print(f"parasitics: FAIL, {table} has no worst setup")
-            return 1
-        worst[source] = overall["setup"]
-        paths[source] = {(row["clock"], row["class"]): row for row in rows if row["check"] == "setup"}
-    keys = sorted(set(paths["signoff"]) & set(paths["flow"]))
-    if not keys:
-        print("parasitics: FAIL, the two sessions share no clock and class")
-        return 1
-    print(f"parasitics: {arguments.mode} SS setup, worst slack in ps with sign-off's and the flow's parasitics")
-    print(f"parasitics: {'clock':10} {'class':22} {'sign-off':>9} {'flow':>9} {'difference':>10}  endpoint with the flow's")
-    for key in keys:
-        ours, theirs = paths["signoff"][key]["slack_ps"], paths["flow"][key]["slack_ps"]
-        print(f"parasitics: {key[0]:10} {key[1]:22} {ours:9.1f} {theirs:9.1f} {theirs - ours:10.1f}  "
-              f"{paths['flow'][key]['endpoint']}")
-    print(f"parasitics: overall {worst['signoff']:.1f} ps with sign-off's, {worst['flow']:.1f} ps with the flow's, "
-          f"difference {worst['flow'] - worst['signoff']:.1f} ps")
+    # Worst slack of each check, clock and class with each SPEF
+    for corner in arguments.corners:
+        for check in worst_paths.CHECKS[corner]:
+            worst, paths = {}, {}
+            for source in SOURCES:
+                table = sessions[source].out / f"{arguments.mode}_{corner}.tsv"
+                try:
+                    rows, _, overall = worst_paths.read_session(table, arguments.mode, corner)
+                except (OSError, ValueError) as error:
+                    print(f"parasitics: FAIL, {error}")
+                    return 1
+                if check not in overall:
+                    print(f"parasitics: FAIL, {table} has no worst {check}")
+                    return 1
+                worst[source] = overall[check]
+                paths[source] = {(row["clock"], row["class"]): row for row in rows if row["check"] == check}
+            keys = sorted(set(paths["signoff"]) & set(paths["flow"]))
+            if not keys:
+                print(f"parasitics: FAIL, the two {corner} sessions share no clock and class")
+                return 1
+            print(f"parasitics: {arguments.mode} {corner} {check}, worst slack in ps with sign-off's and the flow's parasitics")
+            print(f"parasitics: {'clock':10} {'class':22} {'sign-off':>9} {'flow':>9} {'difference':>10}  "
+                  "endpoint with the flow's")
+            for key in keys:
+                ours, theirs = paths["signoff"][key]["slack_ps"], paths["flow"][key]["slack_ps"]
+                print(f"parasitics: {key[0]:10} {key[1]:22} {ours:9.1f} {theirs:9.1f} {theirs - ours:10.1f}  "
+                      f"{paths['flow'][key]['endpoint']}")
+            print(f"parasitics: {corner} {check} overall {worst['signoff']:.1f} ps with sign-off's, "
+                  f"{worst['flow']:.1f} ps with the flow's, difference {worst['flow'] - worst['signoff']:.1f} ps")
 
-    for source in SOURCES:
-        figures = totals[source]
-        print(f"parasitics: {source} SPEF {spefs[source]}: {figures['nets']} nets, {figures['total_pf']:.2f} pF in all, "
+    for path, figures in totals.items():
+        print(f"parasitics: SPEF {path}: {figures['nets']} nets, {figures['total_pf']:.2f} pF in all, "
               f"{figures['ground']} ground and {figures['coupling']} coupling capacitances, "
               f"{figures['resistors']} resistors, {figures['total_ohm'] / 1e6:.2f} Mohm in all")
     return 0

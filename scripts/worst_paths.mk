@@ -44,7 +44,7 @@ worst-paths-bad:
 	grep -q '^worst_paths: FAIL, shift FF hold: no worst min line' $(worst_bad)/altered.log
 	@echo "worst_paths: every bad input failed, as it must"
 
-# Worst setup at SS in func mode with sign-off's parasitics and with the flow's own extraction
+# Worst setup at SS and hold at SS and FF in func mode with sign-off's parasitics and with the flow's own extraction
 # The flow's final report times the layout on its own SPEF, and this shows how far that alone moves the slack.
 PARASITICS_FLOW_SPEF ?= $(flow_results)/6_final.spef
 PARASITICS_BUILD     ?= build/parasitics_compare
@@ -71,8 +71,9 @@ parasitics-compare-bad:
 	  > $(PARASITICS_BUILD)_bad/femto.log
 	grep -q '^parasitics: FAIL, .*femto.spef: units' $(PARASITICS_BUILD)_bad/femto.log
 	mkdir -p $(PARASITICS_BUILD)_bad/cut/signoff $(PARASITICS_BUILD)_bad/cut/flow
+	cp $(PARASITICS_BUILD)/signoff/func_*.tsv $(PARASITICS_BUILD)_bad/cut/signoff/
+	cp $(PARASITICS_BUILD)/flow/func_*.tsv $(PARASITICS_BUILD)_bad/cut/flow/
 	grep -v '^worst	setup' $(PARASITICS_BUILD)/signoff/func_SS.tsv > $(PARASITICS_BUILD)_bad/cut/signoff/func_SS.tsv
-	cp $(PARASITICS_BUILD)/flow/func_SS.tsv $(PARASITICS_BUILD)_bad/cut/flow/func_SS.tsv
 	! $(parasitics_compare) --flow-spef $(PARASITICS_FLOW_SPEF) --out $(PARASITICS_BUILD)_bad/cut --reuse \
 	  > $(PARASITICS_BUILD)_bad/cut.log
 	grep -q '^parasitics: FAIL, .*cut/signoff/func_SS.tsv has no worst setup' $(PARASITICS_BUILD)_bad/cut.log
