@@ -43,6 +43,7 @@ Release 1.1, clean checkout   36886dc  GDS                 +38.5    0        +3.
 1.2 clean checkout, r5 flow   3aa1332  GDS                 +35.7    0        +1.3 sh.  0         0      9,690 um2
 1.2 ECO r6: no gate leaves    24baf6f  GDS                 +35.7    0        +2.7 sh.  0         0      --
 Release 1.2, clean checkout   24baf6f  GDS                 +35.7    0        +2.7 sh.  0         0      9,690 um2
+1.2, second clean checkout    9c72d7e  GDS                 +35.7    0        +2.7 sh.  0         0      9,690 um2
 ============================  =======  ==================  =======  =======  ========  ========  =====  =========
 
 Records
@@ -69,6 +70,7 @@ Records
 * Release 1.0 from a clean checkout: `2026-12-22_release.rst`_
 * Release 1.1, power and area recovery: `2026-12-23_release_1_1.rst`_
 * Equivalence of release 1.1 with 1.0: `2026-12-23_equivalence_1_1.rst`_
+* The flow's timing against sign-off's, traced to the parasitics: `2026-12-23_flow_parasitics.rst`_
 
 .. _2026-12-22_first_synthesis.rst: 2026-12-22_first_synthesis.rst
 .. _2026-12-22_first_placement.rst: 2026-12-22_first_placement.rst
@@ -90,8 +92,9 @@ Records
 .. _2026-12-22_release.rst: 2026-12-22_release.rst
 .. _2026-12-23_release_1_1.rst: 2026-12-23_release_1_1.rst
 .. _2026-12-23_equivalence_1_1.rst: 2026-12-23_equivalence_1_1.rst
+.. _2026-12-23_flow_parasitics.rst: 2026-12-23_flow_parasitics.rst
 
-The pictures ``placement.png`` (the placed design of the row "Slices 2-1,
-1-2, 2-1") and ``layout.png`` (the routed design of release 1.1, from its
-clean checkout) are drawn by OpenROAD from the DEF at 0.2 um a pixel and
+The pictures ``placement.png`` (release 1.1's placed design, which release
+1.2 keeps) and ``layout.png`` (release 1.2's routed ECO layout, from the
+clean checkout of 24baf6f) are drawn by OpenROAD from the DEF at 0.2 um a pixel and
 reduced to 16 colours by ``make runs-pictures``.
