@@ -12,6 +12,7 @@ DATA_BITS = 2 * X_BITS
 FFT_BITS = 16
 INC_BITS = 18
 PHASE_BITS = 20
+RATIO_BITS = 4
 
 STATUS_PENDING = 0
 STATUS_ESTIMATED = 1
@@ -201,6 +202,31 @@ def peak(power):
     return best
 
 
+def frame_power_bits(points):
+    # The FFT scales by 1/N and |z| <= 2^14, so S = sum |z|^2 / N is at most 2^28
+    # but for rounding, at every N. The register holds 29 bits.
+    return 29
+
+
+def frame_power(power, points):
+    """S, the exact sum of all bin powers, checked against its register width."""
+    total = sum(power)
+    if total >> frame_power_bits(points):
+        raise OverflowError(f"S = {total} does not fit {frame_power_bits(points)} bits unsigned")
+    return total
+
+
+def check_ratio(ratio):
+    if not isinstance(ratio, int) or not 0 <= ratio < (1 << RATIO_BITS):
+        raise ValueError(f"peak-share ratio {ratio!r} is not an integer from 0 to 15")
+    return ratio
+
+
+def share_low(peak_power, frame_power, ratio):
+    """Peak-share test of step 8: the peak bin holds less than ratio/16 of the frame power."""
+    return 16 * peak_power < check_ratio(ratio) * frame_power
+
+
 # Steps 6 and 7: refinement and increment
 
 def refine(spectrum, k, points):
@@ -242,11 +268,18 @@ class Estimate:
     raw_inc: int
     status: int
     inc: int
+    frame_power: int
+    ratio: int
+    share_low: bool
     stages: list = field(default_factory=list)
 
 
-def estimate(x_words, valid_count, points, keep_stages=False):
-    """Estimator result for one head window (invalid words already zero)."""
+def estimate(x_words, valid_count, points, keep_stages=False, ratio=0):
+    """Estimator result for one head window (invalid words already zero).
+
+    ratio is the 4-bit r of PEAK_SHARE that the burst took at its start word.
+    """
+    check_ratio(ratio)
     if len(x_words) != head_words(points):
         raise ValueError("head window length differs from N/8 words")
     symbols = window_symbols(x_words)
@@ -256,14 +289,17 @@ def estimate(x_words, valid_count, points, keep_stages=False):
     spectrum = fft(z, points, stages)
     power = powers(spectrum)
     k = peak(power)
+    total = frame_power(power, points)
+    low = share_low(power[k], total, ratio)
     refinement = refine(spectrum, k, points)
     raw_inc = increment(k, refinement["d"], points)
-    if valid_count < minimum_valid_words(points) or power[k] == 0:
+    if valid_count < minimum_valid_words(points) or power[k] == 0 or low:
         status, inc = STATUS_MISSING, 0
     else:
         status, inc = STATUS_ESTIMATED, raw_inc
     return Estimate(points, list(x_words), valid_count, largest, exponent, z, spectrum,
-                    power, k, refinement, raw_inc, status, inc, stages or [])
+                    power, k, refinement, raw_inc, status, inc, total, ratio, low,
+                    stages or [])
 
 
 def increment_turns(inc):

@@ -65,6 +65,7 @@ class BurstPlan:
     mode: int
     fixed_inc: int
     offset: float
+    ratio: int = 0
 
 
 @dataclass
@@ -87,6 +88,14 @@ class BurstResult:
     leave_tag: int = 0
     leave_inc: int = 0
     leave_source: int = -1
+    ratio: int = 0
+    share_low: bool = False
+
+    @property
+    def last_peak(self):
+        """LAST_PEAK after this burst's completion."""
+        return (self.peak_bin | (self.exponent << 8) | (self.valid_count << 12)
+                | (int(self.share_low) << 18))
 
 
 class StimulusError(ValueError):
@@ -125,8 +134,13 @@ class Stimulus:
             self.data.append(word)
 
     def burst(self, length, offset=None, amplitude=None, noise=1.0, mode=MODE_ESTIMATE,
-              fixed_inc=0, invalid=(), kind="qpsk", level=0, start_flags=(), tag_noise=False):
-        """Append one burst; invalid lists word indices that are sent invalid."""
+              fixed_inc=0, invalid=(), kind="qpsk", level=0, start_flags=(), tag_noise=False,
+              ratio=0):
+        """Append one burst; invalid lists word indices that are sent invalid.
+
+        ratio is the PEAK_SHARE value that the burst takes at its start word.
+        """
+        cfo.check_ratio(ratio)
         rng = self.rng
         if offset is None:
             offset = rng.uniform(-0.125, 0.125)
@@ -149,7 +163,7 @@ class Stimulus:
             raise ValueError(f"unknown burst kind {kind}")
         garbage = random_words(rng, length)
         tag = rng.randrange(256)
-        self.bursts.append(BurstPlan(self.cycle(), tag, mode, fixed_inc, offset))
+        self.bursts.append(BurstPlan(self.cycle(), tag, mode, fixed_inc, offset, ratio))
         invalid = set(invalid)
         for index in range(length):
             is_valid = index == 0 or index not in invalid
@@ -183,12 +197,13 @@ def simulate(stimulus):
                         (last_accepted is None or
                          start_cycle - last_accepted >= cfo.ACCEPT_SPACING[points]))
         burst = BurstResult(start_cycle, plan.tag, 0, cfo.STATUS_MISSING, 0, 0, 0, plan.mode,
-                            plan.fixed_inc, accepted, plan.offset)
+                            plan.fixed_inc, accepted, plan.offset, ratio=plan.ratio)
         if accepted:
             last_accepted = start_cycle
             words, burst.valid_count = cfo.head_window(valid, start, data, start_cycle, points)
-            result = cfo.estimate(words, burst.valid_count, points)
+            result = cfo.estimate(words, burst.valid_count, points, ratio=plan.ratio)
             burst.peak_bin, burst.exponent = result.k, result.exponent
+            burst.share_low = result.share_low
             burst.start_status = cfo.STATUS_PENDING
             burst.estimate_status, burst.estimate_inc = result.status, result.inc
         elif fixed_enable:
@@ -442,12 +457,18 @@ def render(stimulus, results, out):
                   zip(stimulus.valid, stimulus.start, stimulus.tag, stimulus.data)]
     out_lines = [f"{word:052x}\n" for word in out]
     burst_lines = [f"count {len(results)}\n"]
+
+    # Add the ratio and share_low fields only to runs that set a ratio, so the
+    # vectors of runs without the peak-share test keep their eleven fields.
+    share = any(burst.ratio for burst in results)
     for burst in results:
-        burst_lines.append(
-            f"{burst.start_cycle:05x} {burst.tag:02x} {burst.inc & 0x3FFFF:05x} "
-            f"{burst.status:x} {burst.peak_bin:02x} {burst.exponent:x} "
-            f"{burst.valid_count:02x} {burst.mode:x} {burst.fixed_inc:05x} "
-            f"{burst.leave_tag:02x} {burst.leave_inc & 0x3FFFF:05x}\n")
+        line = (f"{burst.start_cycle:05x} {burst.tag:02x} {burst.inc & 0x3FFFF:05x} "
+                f"{burst.status:x} {burst.peak_bin:02x} {burst.exponent:x} "
+                f"{burst.valid_count:02x} {burst.mode:x} {burst.fixed_inc:05x} "
+                f"{burst.leave_tag:02x} {burst.leave_inc & 0x3FFFF:05x}")
+        if share:
+            line += f" {burst.ratio:x} {int(burst.share_low):x}"
+        burst_lines.append(line + "\n")
     return {
         "stim": "".join(stim_lines),
         "out": "".join(out_lines),
@@ -469,6 +490,9 @@ def summary(name, stimulus, results):
             f"{counts[cfo.STATUS_FIXED]} fixed, {spacing_errors} spacing errors")
     if dropped or reused:
         text += f", {dropped} results not written, {reused} bursts leave on a later descriptor"
+    share_low = sum(1 for burst in results if burst.share_low)
+    if any(burst.ratio for burst in results):
+        text += f", {share_low} with a low peak share"
     return text
 
 

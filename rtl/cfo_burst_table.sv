@@ -20,6 +20,7 @@ module cfo_burst_table (
   input  logic [7:0]  result_peak_bin,
   input  logic [3:0]  result_exponent,
   input  logic [5:0]  result_valid_count,
+  input  logic        result_share_low,
 
   output logic [15:0] missing_count,
   output logic [31:0] last_estimate,
@@ -46,7 +47,7 @@ module cfo_burst_table (
   logic [1:0]  result_number;
   logic [17:0] result_inc_q;
   logic [1:0]  result_status_q;
-  logic [17:0] result_peak;
+  logic [18:0] result_peak;
 
   always_ff @(posedge clk_adc) begin
     if (rst) begin
@@ -71,7 +72,7 @@ module cfo_burst_table (
     result_number   <= result_burst;
     result_inc_q    <= (result_status == ESTIMATED) ? result_inc : '0;
     result_status_q <= result_status;
-    result_peak     <= {result_valid_count, result_exponent, result_peak_bin};
+    result_peak     <= {result_share_low, result_valid_count, result_exponent, result_peak_bin};
   end
 
   // Hold four descriptors
@@ -160,7 +161,7 @@ module cfo_burst_table (
       last_peak     <= '0;
     end else if (result_lands) begin
       last_estimate <= {4'd0, tag[result_number], result_status_q, result_inc_q};
-      last_peak     <= {14'd0, result_peak};
+      last_peak     <= {13'd0, result_peak};
     end
   end
 

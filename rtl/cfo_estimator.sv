@@ -12,6 +12,7 @@ module cfo_estimator #(
   input  logic [1:0]  in_burst_num,
   input  logic        est_enable,
   input  logic        fixed_enable,
+  input  logic [3:0]  share_ratio,
   output logic        accept,
   output logic        res_valid,
   output logic [1:0]  res_num,
@@ -20,6 +21,7 @@ module cfo_estimator #(
   output logic [7:0]  res_peak_bin,
   output logic [3:0]  res_exponent,
   output logic [5:0]  res_valid_count,
+  output logic        res_share_low,
   output logic        busy
 );
   localparam int WORDS = FFT_POINTS / 8;
@@ -107,6 +109,8 @@ module cfo_estimator #(
   logic                    peak_valid;
   logic [7:0]              peak_bin;
   logic                    peak_zero;
+  logic [3:0]              accept_ratio;
+  logic                    peak_share_low;
   logic                    refine_done;
   logic [17:0]             refine_increment;
   logic                    missing;
@@ -131,6 +135,13 @@ module cfo_estimator #(
     .test_enable (scan_en),
     .gated_clk   (clk_gated)
   );
+
+  // Take the peak-share ratio with the accepted start
+  // The peak search copies it at the first bin of the frame, which comes before
+  // the next start can be accepted.
+  always_ff @(posedge clk) begin
+    if (accept) accept_ratio <= share_ratio;
+  end
 
   // Follow the head window, N/8 words from the start word
   always_ff @(posedge clk) begin
@@ -249,6 +260,7 @@ module cfo_estimator #(
     .in_a_im           (bin_a_im),
     .in_b_re           (bin_b_re),
     .in_b_im           (bin_b_im),
+    .share_ratio       (accept_ratio),
     .ram_write_enable  (ram_write_enable),
     .ram_write_address (ram_write_address),
     .ram_write_mask    (ram_write_mask),
@@ -256,7 +268,8 @@ module cfo_estimator #(
     .ram_write_data_b  (ram_write_data_b),
     .peak_valid        (peak_valid),
     .peak_bin          (peak_bin),
-    .peak_zero         (peak_zero)
+    .peak_zero         (peak_zero),
+    .share_low         (peak_share_low)
   );
 
   // Store bins 0 .. N/2 - 1 in one memory and N/2 .. N - 1 in the other
@@ -314,11 +327,13 @@ module cfo_estimator #(
   always_ff @(posedge clk) begin
     if (refine_done) begin
       res_num         <= slot_num[read_slot];
+      // A weak peak keeps its increment here, and the burst table writes 0 for it
       res_inc         <= missing ? '0 : refine_increment;
-      res_status      <= missing ? 2'd2 : 2'd1;
+      res_status      <= (missing || peak_share_low) ? 2'd2 : 2'd1;
       res_peak_bin    <= peak_bin;
       res_exponent    <= slot_exponent[read_slot];
       res_valid_count <= slot_count[read_slot];
+      res_share_low   <= peak_share_low;
     end
   end
 endmodule

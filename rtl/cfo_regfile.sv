@@ -17,6 +17,7 @@ module cfo_regfile #(
   output logic        adc_est_enable,
   output logic        adc_fixed_enable,
   output logic [17:0] adc_fixed_inc,
+  output logic [3:0]  adc_share_ratio,
   input  logic        adc_running,
   input  logic        adc_est_busy,
   input  logic [15:0] adc_bursts,
@@ -43,6 +44,7 @@ module cfo_regfile #(
   localparam logic [5:0] ADDR_LAST_PEAK   = 6'd9;
   localparam logic [5:0] ADDR_DSP_BURSTS  = 6'd10;
   localparam logic [5:0] ADDR_DSP_SLIPS   = 6'd11;
+  localparam logic [5:0] ADDR_PEAK_SHARE  = 6'd13;
 
   localparam logic [31:0] ID_VALUE = 32'h43F0_0000 + 32'(FFT_POINTS);
 
@@ -61,6 +63,7 @@ module cfo_regfile #(
   logic        is_dsp_word;
   logic        write_ctrl;
   logic        write_fixed_inc;
+  logic        write_peak_share;
   logic [31:0] local_rdata;
 
   logic        ctrl_est_enable;
@@ -68,6 +71,7 @@ module cfo_regfile #(
   logic        ctrl_derotate_enable;
   logic [17:0] fixed_inc;
   logic [31:0] scratch;
+  logic [3:0]  peak_share;
 
   logic        adc_start;
   logic        adc_done;
@@ -95,6 +99,7 @@ module cfo_regfile #(
 
   assign write_ctrl      = accept && cfg_write && (word == ADDR_CTRL);
   assign write_fixed_inc = accept && cfg_write && (word == ADDR_FIXED_INC);
+  assign write_peak_share = accept && cfg_write && (word == ADDR_PEAK_SHARE);
 
   assign adc_start = accept && !cfg_write && is_adc_word;
   assign dsp_start = accept && !cfg_write && is_dsp_word;
@@ -107,6 +112,7 @@ module cfo_regfile #(
       ctrl_derotate_enable <= 1'b1;
       fixed_inc            <= '0;
       scratch              <= '0;
+      peak_share           <= '0;
     end else if (accept && cfg_write) begin
       case (word)
         ADDR_CTRL: begin
@@ -116,6 +122,7 @@ module cfo_regfile #(
         end
         ADDR_FIXED_INC: fixed_inc <= cfg_wdata[17:0];
         ADDR_SCRATCH:   scratch   <= cfg_wdata;
+        ADDR_PEAK_SHARE: peak_share <= cfg_wdata[3:0];
         default: ;
       endcase
     end
@@ -129,6 +136,7 @@ module cfo_regfile #(
       ADDR_FIXED_INC: local_rdata = {14'd0, fixed_inc};
       ADDR_SCRATCH:   local_rdata = scratch;
       ADDR_STATUS:    local_rdata = {27'd0, dsp_in_reset, adc_in_reset, dsp_level, adc_levels};
+      ADDR_PEAK_SHARE: local_rdata = {28'd0, peak_share};
       default:        local_rdata = 32'd0;
     endcase
   end
@@ -180,16 +188,16 @@ module cfo_regfile #(
 
   // Copy the controls to clk_adc
   cfo_ctrl_crossing #(
-    .WIDTH       (20),
-    .RESET_VALUE (20'h00001)
+    .WIDTH       (24),
+    .RESET_VALUE (24'h000001)
   ) u_adc_ctrl (
     .clk_cfg     (clk_cfg_g),
     .rst_cfg     (rst_cfg),
-    .cfg_value   ({fixed_inc, ctrl_fixed_enable, ctrl_est_enable}),
-    .cfg_changed (write_ctrl || write_fixed_inc),
+    .cfg_value   ({peak_share, fixed_inc, ctrl_fixed_enable, ctrl_est_enable}),
+    .cfg_changed (write_ctrl || write_fixed_inc || write_peak_share),
     .clk_fast    (clk_adc_g),
     .rst_fast    (rst_adc),
-    .fast_value  ({adc_fixed_inc, adc_fixed_enable, adc_est_enable})
+    .fast_value  ({adc_share_ratio, adc_fixed_inc, adc_fixed_enable, adc_est_enable})
   );
 
   // Copy the controls to clk_dsp
@@ -215,7 +223,7 @@ module cfo_regfile #(
       3'd1:    adc_snapshot_source = {12'd0, adc_missing};
       3'd2:    adc_snapshot_source = {12'd0, adc_spacing};
       3'd3:    adc_snapshot_source = adc_last_est[27:0];
-      3'd4:    adc_snapshot_source = {10'd0, adc_last_peak[17:0]};
+      3'd4:    adc_snapshot_source = {9'd0, adc_last_peak[18:0]};
       default: adc_snapshot_source = '0;
     endcase
   end

@@ -111,6 +111,7 @@ module vologda_cfo #(
   logic        adc_est_enable;
   logic        adc_fixed_enable;
   logic [17:0] adc_fixed_inc;
+  logic [3:0]  adc_share_ratio;
   logic        dsp_derotate_enable;
   logic        est_busy;
   logic [15:0] adc_bursts;
@@ -136,6 +137,7 @@ module vologda_cfo #(
     .adc_est_enable      (adc_est_enable),
     .adc_fixed_enable    (adc_fixed_enable),
     .adc_fixed_inc       (adc_fixed_inc),
+    .adc_share_ratio     (adc_share_ratio),
     .adc_running         (running),
     .adc_est_busy        (est_busy),
     .adc_bursts          (adc_bursts),
@@ -187,6 +189,7 @@ module vologda_cfo #(
   logic [7:0]  est_peak_bin;
   logic [3:0]  est_exponent;
   logic [5:0]  est_valid_count;
+  logic        est_share_low;
 
   cfo_estimator #(.FFT_POINTS(FFT_POINTS)) u_estimator (
     .clk             (clk_adc_g),
@@ -198,6 +201,7 @@ module vologda_cfo #(
     .in_burst_num    (word_burst),
     .est_enable      (adc_est_enable),
     .fixed_enable    (adc_fixed_enable),
+    .share_ratio     (adc_share_ratio),
     .accept          (est_accept),
     .res_valid       (est_result_valid),
     .res_num         (est_result_burst),
@@ -206,6 +210,7 @@ module vologda_cfo #(
     .res_peak_bin    (est_peak_bin),
     .res_exponent    (est_exponent),
     .res_valid_count (est_valid_count),
+    .res_share_low   (est_share_low),
     .busy            (est_busy)
   );
 
@@ -233,6 +238,7 @@ module vologda_cfo #(
     .result_peak_bin    (est_peak_bin),
     .result_exponent    (est_exponent),
     .result_valid_count (est_valid_count),
+    .result_share_low   (est_share_low),
     .missing_count      (adc_missing),
     .last_estimate      (adc_last_est),
     .last_peak          (adc_last_peak),

@@ -14,7 +14,7 @@ sys.path.insert(0, str(ROOT))
 
 from model import cfo, gen_cases, gen_rtl_tables, tables  # noqa: E402
 from model.accuracy import accuracy, estimate_turns, wrapped_error  # noqa: E402
-from model.signal import qpsk_words  # noqa: E402
+from model.signal import qpsk_words, random_words  # noqa: E402
 
 
 def test_round_half_up():
@@ -182,6 +182,189 @@ def test_saturation():
     assert cfo.derotate_symbol(31, -32, 91, 91) == (-1, -32)
 
 
+def comb_head(points, teeth, level=31, extra=None):
+    """Head of equal symbols (level, 0) spaced points/teeth apart, whose bins are exact.
+
+    Every nonzero bin then holds teeth/points of the frame power, so
+    16 P[k] = r S holds exactly for r = 16 teeth / points. extra adds one
+    symbol (position, (i, q)) between the teeth.
+    """
+    symbols = [(0, 0)] * points
+    for tooth in range(teeth):
+        symbols[tooth * points // teeth] = (level, 0)
+    if extra is not None:
+        symbols[extra[0]] = extra[1]
+    words = [cfo.pack_symbols(symbols[8 * w:8 * w + 8]) for w in range(cfo.head_words(points))]
+    return words
+
+
+def share_heads(points, seed):
+    """Heads with and without a carrier line, each as (name, x words)."""
+    rng = random.Random(seed)
+    words = cfo.head_words(points)
+    heads = [("zero", [0] * words), ("comb", comb_head(points, points // 16))]
+    for trial in range(4):
+        heads.append((f"random {trial}", [cfo.x_part(word) for word in random_words(rng, words)]))
+        noise = qpsk_words(rng, words, 0.0, 0.0, 4.0)
+        heads.append((f"noise {trial}", [cfo.x_part(word) for word in noise]))
+        tone = qpsk_words(rng, words, rng.uniform(-0.125, 0.125), 16.0, 1.0)
+        heads.append((f"tone {trial}", [cfo.x_part(word) for word in tone]))
+    return heads
+
+
+def test_share_off():
+    # Check that r = 0 never marks and leaves the release 1.1 result
+    marked_at_15 = 0
+    for points in tables.POINTS_SUPPORTED:
+        for name, words in share_heads(points, 21):
+            count = cfo.head_words(points)
+            plain = cfo.estimate(words, count, points)
+            off = cfo.estimate(words, count, points, ratio=0)
+            assert not plain.share_low and not off.share_low, (points, name)
+            assert plain.ratio == 0 and off.frame_power == sum(off.power), (points, name)
+            assert (off.status, off.inc, off.k) == (plain.status, plain.inc, plain.k)
+            if name != "zero":
+                assert off.status == cfo.STATUS_ESTIMATED, (points, name)
+            marked_at_15 += cfo.estimate(words, count, points, ratio=15).share_low
+    assert not cfo.share_low(0, (1 << 40) - 1, 0) and not cfo.share_low(0, 0, 0)
+
+    # Check that the same heads do get marked at the largest ratio
+    assert marked_at_15 >= 24, marked_at_15
+    return marked_at_15
+
+
+def test_share_equality():
+    for points in tables.POINTS_SUPPORTED:
+        count = cfo.head_words(points)
+        for teeth in (points // 16, points // 8, points // 4, points // 2):
+            ratio = 16 * teeth // points
+            words = comb_head(points, teeth)
+            result = cfo.estimate(words, count, points, ratio=ratio)
+            assert 16 * result.power[result.k] == ratio * result.frame_power, (points, teeth)
+
+            # Pass at equality and mark one step of r above it
+            assert not result.share_low and result.status == cfo.STATUS_ESTIMATED
+            assert result.inc == result.raw_inc
+            above = cfo.estimate(words, count, points, ratio=ratio + 1)
+            assert above.share_low and above.status == cfo.STATUS_MISSING, (points, teeth)
+            assert above.inc == 0 and above.raw_inc == result.raw_inc
+            assert (above.k, above.exponent, above.valid_count) == (result.k, result.exponent,
+                                                                   count)
+
+    # Check the rule on every ratio at equality
+    for ratio in range(16):
+        for frame_power in range(1, 200):
+            if ratio * frame_power % 16 == 0:
+                assert not cfo.share_low(ratio * frame_power // 16, frame_power, ratio)
+
+
+def test_share_one_below():
+    # Take the comb at r = 1 and add one small symbol, so that 16 (P[k] + 1) = S
+    points = 64
+    count = cfo.head_words(points)
+    words = comb_head(points, points // 16, extra=(8, (5, 0)))
+    result = cfo.estimate(words, count, points, ratio=1)
+    assert 16 * (result.power[result.k] + 1) == result.frame_power, result.frame_power
+    assert result.share_low and result.status == cfo.STATUS_MISSING and result.inc == 0
+
+    # Check the rule one below equality on every ratio
+    for ratio in range(1, 16):
+        for frame_power in range(1, 200):
+            if (ratio * frame_power - 1) % 16 == 0:
+                assert cfo.share_low((ratio * frame_power - 1) // 16, frame_power, ratio)
+            if ratio * frame_power % 16 == 0:
+                assert cfo.share_low(ratio * frame_power // 16 - 1, frame_power, ratio)
+
+
+def test_frame_power_width():
+    # Check that the width check fails at 2^29
+    points = 64
+    assert cfo.frame_power_bits(points) == 29
+    assert cfo.frame_power([(1 << 23) - 1] * points, points) < 1 << 29
+    try:
+        cfo.frame_power([1 << 23] * points, points)
+    except OverflowError:
+        pass
+    else:
+        raise AssertionError("S of 2^29 was accepted")
+
+    # Check the largest S that full-scale heads reach at each length
+    rng = random.Random(7)
+    largest = 0
+    for points in tables.POINTS_SUPPORTED:
+        count = cfo.head_words(points)
+        heads = [[cfo.pack_symbols([(-32, -32)] * 8)] * count, comb_head(points, points)]
+        for _ in range(40):
+            heads.append([cfo.pack_symbols([(rng.choice((-32, 31)), rng.choice((-32, 31))) for _ in range(8)])
+                          for _ in range(count)])
+        for head in heads:
+            result = cfo.estimate(head, count, points, ratio=15)
+            largest = max(largest, result.frame_power)
+            assert result.frame_power < 1 << cfo.frame_power_bits(points)
+            assert (16 * result.power[result.k]).bit_length() <= 33
+            assert (15 * result.frame_power).bit_length() <= 33
+    print(f"largest S of full-scale heads: {largest} (2^{largest.bit_length() - 1} to 2^{largest.bit_length()})")
+
+
+def test_ratio_range():
+    words = comb_head(64, 4)
+    assert cfo.estimate(words, 8, 64, ratio=15).ratio == 15
+    for ratio in (-1, 16, 1.0, None):
+        try:
+            cfo.estimate(words, 8, 64, ratio=ratio)
+        except ValueError:
+            pass
+        else:
+            raise AssertionError(f"ratio {ratio!r} was accepted")
+    stimulus = gen_cases.Stimulus(64, random.Random(1))
+    try:
+        stimulus.burst(256, ratio=16)
+    except ValueError:
+        return
+    raise AssertionError("a burst plan took ratio 16")
+
+
+def share_stimulus():
+    stimulus = gen_cases.Stimulus(64, random.Random(4))
+    stimulus.idle(8)
+    stimulus.burst(256, offset=0.02, amplitude=16.0, ratio=4)
+    stimulus.burst(256, amplitude=0.0, noise=4.0, ratio=8)
+    stimulus.burst(256, amplitude=0.0, noise=4.0)
+    stimulus.burst(256, kind="zero", ratio=15)
+    stimulus.burst(256, amplitude=0.0, noise=4.0, mode=gen_cases.MODE_DISABLED, ratio=15)
+    stimulus.idle(4)
+    return stimulus
+
+
+def test_share_in_vectors():
+    stimulus = share_stimulus()
+    results, out = gen_cases.simulate(stimulus)
+    assert [burst.ratio for burst in results] == [4, 8, 0, 15, 15]
+    assert [burst.share_low for burst in results] == [False, True, False, False, False]
+    statuses = [burst.status for burst in results]
+    assert statuses == [cfo.STATUS_ESTIMATED, cfo.STATUS_MISSING, cfo.STATUS_ESTIMATED,
+                        cfo.STATUS_MISSING, cfo.STATUS_MISSING], statuses
+
+    # Check LAST_PEAK of the marked burst and of the refused one
+    marked = results[1]
+    assert marked.inc == 0 and marked.leave_inc == 0 and marked.valid_count == 8
+    assert marked.last_peak == (marked.peak_bin | (marked.exponent << 8) | (8 << 12) | (1 << 18))
+    assert results[0].last_peak >> 18 == 0 and results[4].last_peak == 0
+
+    # Check that the marked burst leaves unchanged
+    first = marked.start_cycle
+    for cycle in range(first, first + 256):
+        assert out[cycle] & ((1 << 192) - 1) == stimulus.data[cycle]
+
+    # Check the extra fields of a run with ratios and their absence in one without
+    lines = gen_cases.render(stimulus, results, out)["bursts"].splitlines()[1:]
+    assert [line.split()[11:] for line in lines] == [["4", "0"], ["8", "1"], ["0", "0"],
+                                                     ["f", "0"], ["f", "0"]], lines
+    stimulus, results, out = gen_cases.build("edges", 64)
+    lines = gen_cases.render(stimulus, results, out)["bursts"].splitlines()[1:]
+    assert {len(line.split()) for line in lines} == {11}
+
+
 def small_stimulus(points):
     accept = cfo.ACCEPT_SPACING[points]
     window = cfo.head_words(points)
@@ -310,6 +493,8 @@ def main():
         if name == "test_review_case_1":
             print(f"  head window {value[0] * 512:.3f}/512, packed head {value[1] * 512:.3f}/512 "
                   "turn per symbol")
+        if name == "test_share_off":
+            print(f"  {value} of the same heads marked at r = 15")
         print(f"{name} passed", flush=True)
     print(f"{len(tests) - failures} of {len(tests)} tests passed")
     return 1 if failures else 0
