@@ -3,7 +3,7 @@
 export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG = signoff/vologda_cfo.toml
+SIGNOFF_CONFIG = signoff/vologda_cfo_1g4.toml
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
@@ -20,7 +20,7 @@ include flow/eco.mk
 include flow/handoff.mk
 -include tests/eco_proof/eco_proof.mk
 
-.PHONY: eco-function eco-checks all ci test model-test unit function mutants coverage runs-pictures macro-libs early place-checks place-checks-bad checks-bad signoff handoff port-slack port-slack-bad bench-bad
+.PHONY: peak-share-cases all ci test model-test unit function mutants coverage runs-pictures macro-libs early place-checks place-checks-bad checks-bad signoff handoff port-slack port-slack-bad bench-bad
 
 all: place
 
@@ -43,20 +43,22 @@ build/macros/%.lib: scripts/macro_liberty.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/macro_liberty.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
 
+# Vectors of the peak-share bench, written by the model
+PEAK_SHARE_CASES = build/peak_share/cases
+peak-share-cases: $(PEAK_SHARE_CASES)/.stamp
+$(PEAK_SHARE_CASES)/.stamp: tests/peak_share/gen.py $(wildcard model/*.py)
+	rm -rf $(@D)
+	$(PYTHON) tests/peak_share/gen.py --out $(@D)
+	touch $@
+
 # Sign-off groups that need only the sources
-function: macro-libs
+function: macro-libs peak-share-cases
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
 
-# The same groups of the ECO, on the patched sources
-ECO_SIGNOFF_CONFIG = signoff/vologda_cfo_eco.toml
-ECO_FLOW = $(ECO_BUILD)/flow
-eco-function: macro-libs eco-src
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco_function
-
-mutants: macro-libs
+mutants: macro-libs peak-share-cases
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
 
-coverage: macro-libs
+coverage: macro-libs peak-share-cases
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
 
 # Constraints and taps on the placed design
@@ -75,7 +77,7 @@ place-checks-bad: $(FLOW_BUILD)/3_place.def
 	! $(PYTHON) scripts/place_checks.py --def $(FLOW_BUILD)/3_place.def --modes flow --sdc build/bad/unmatched.sdc --log build/bad/place_checks
 
 # Worst slack of each port group, read from the sign-off run's timing tables
-PORT_SLACK_RUN ?= build/signoff/vologda_cfo
+PORT_SLACK_RUN ?= build/signoff/vologda_cfo_1g4
 port-slack:
 	$(PYTHON) scripts/port_slack.py $(PORT_SLACK_RUN)/timing
 
@@ -110,7 +112,7 @@ bench-bad:
 	! cmp -s tests/cases/reuse.out $(BENCH_BAD)/cases/reuse.out
 	printf '%s\n' $(foreach cell,$(BENCH_CELLS),'$(subst {file},$(cell),$(SIM_LIBRARY))') $(BENCH_SOURCES) > $(BENCH_BAD)/files.f
 	$(subst {top},vologda_cfo_tb,$(subst {files},$(BENCH_BAD)/files.f,$(SIM_COMMAND))) \
-	  +test=reuse +cases=$(BENCH_BAD)/cases +period_ns=0.8 > $(BENCH_BAD)/sim.log 2>&1; grep '^BENCH' $(BENCH_BAD)/sim.log | head -3
+	  +test=reuse +cases=$(BENCH_BAD)/cases +period_ns=0.714 > $(BENCH_BAD)/sim.log 2>&1; grep '^BENCH' $(BENCH_BAD)/sim.log | head -3
 	grep -q '^BENCH FAIL test=reuse .*: burst [0-9]* left with tag' $(BENCH_BAD)/sim.log
 	! grep -q '^BENCH PASS' $(BENCH_BAD)/sim.log
 	@echo "bench-bad: the reuse run failed on the wrong tag, as it must"
@@ -121,7 +123,7 @@ test: model-test function xcheck pulses
 # The flow is named first because the placed design's checks wait for it. Each check
 # writes folders of its own, and a target's output is printed when it ends.
 CI_JOBS ?= $(shell nproc)
-CI_CHECKS = place early equiv place-checks mutants coverage test unit check-floorplan scan-shift checks-bad eco-function
+CI_CHECKS = place early equiv place-checks mutants coverage test unit check-floorplan scan-shift checks-bad
 ci:
 	$(MAKE) --no-print-directory --keep-going -j $(CI_JOBS) --output-sync=target $(CI_CHECKS)
 
@@ -131,12 +133,11 @@ $(FLOW_BUILD)/%.odb: FLOW_MAKE += -j 1
 
 # Lower the priority of the sign-off groups that need only the sources, so that the
 # flow and the early run on its placement, the longest chain, keep their cores
-function mutants coverage eco-function: SIGNOFF := nice -n 10 $(SIGNOFF)
+function mutants coverage: SIGNOFF := nice -n 10 $(SIGNOFF)
 
 # Small pictures for the README and runs/, reduced to a few colours
-# The placement is release 1.1's, which the ECO keeps, and the routed layout the ECO's.
-runs-pictures: $(FLOW_BUILD)/3_place.def $(ECO_FLOW)/6_final.def
-	for stage in $(FLOW_BUILD)/3_place:placement $(ECO_FLOW)/6_final:layout; do \
+runs-pictures: $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/6_final.def
+	for stage in $(FLOW_BUILD)/3_place:placement $(FLOW_BUILD)/6_final:layout; do \
 	  PICTURE_LEFS='$(flow_lefs)' PICTURE_DEF=$${stage%%:*}.def PICTURE_PNG=build/$${stage#*:}.png \
 	    PICTURE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > build/$${stage#*:}.log 2>&1 || exit 1; \
 	  convert build/$${stage#*:}.png -colors 16 runs/$${stage#*:}.png; \
@@ -147,9 +148,9 @@ runs-pictures: $(FLOW_BUILD)/3_place.def $(ECO_FLOW)/6_final.def
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 ROUTED_CELLS = $(abspath $(CELL_FILES))
-signoff: macro-libs final
+signoff: macro-libs peak-share-cases final
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/vologda_cfo || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/vologda_cfo_1g4 || status=1; \
 	rm -f $(SCAN_NETLIST); \
 	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(FLOW_BUILD)/6_final.def SCAN_BUILD=build/scan_final || status=1; \
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(abspath $(SCAN_NETLIST)) CELL_MODELS='$(ROUTED_CELLS)' || status=1; \
@@ -160,32 +161,7 @@ signoff: macro-libs final
 	$(MAKE) --no-print-directory power-breakdown power-breakdown-bad || status=1; \
 	$(MAKE) --no-print-directory buffer-classes || status=1; \
 	$(MAKE) --no-print-directory refine-mutants || status=1; \
-	$(MAKE) --no-print-directory release-proof || status=1; \
-	$(MAKE) --no-print-directory eco-final || status=1; \
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/vologda_cfo-eco || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory handoff handoff-bad || status=1; \
-	rm -f $(SCAN_NETLIST); \
-	exit $$status
-
-# The own checks on the ECO's routed netlist, beside its sign-off run
-# The placement figures at global placement stay release 1.1's, which the ECO keeps.
-eco-checks:
-	status=0; \
-	rm -f $(SCAN_NETLIST); \
-	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(ECO_FLOW)/6_final.def SCAN_BUILD=build/scan_eco \
-	  SCAN_STITCH_REPORT=$(ECO_FLOW)/5_eco.log || status=1; \
-	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(abspath $(SCAN_NETLIST)) CELL_MODELS='$(ROUTED_CELLS)' \
-	  XCHECK_BUILD=$(abspath build/xcheck_eco) || status=1; \
-	$(MAKE) --no-print-directory pulses PULSES_NETLIST=$(abspath $(SCAN_NETLIST)) CELL_MODELS='$(ROUTED_CELLS)' \
-	  PULSES_BUILD=$(abspath build/pulses_eco) || status=1; \
-	$(MAKE) --no-print-directory measure MEASURE_DEF=$(ECO_FLOW)/6_final.def MEASURE_CTS_ODB=$(ECO_FLOW)/6_final.odb \
-	  MEASURE_CTS_DEF=$(ECO_FLOW)/6_final.def MEASURE_BUILD=build/measure_eco || status=1; \
-	$(MAKE) --no-print-directory port-slack PORT_SLACK_RUN=build/signoff/vologda_cfo-eco || status=1; \
-	$(MAKE) --no-print-directory worst-paths worst-paths-bad WORST_FLOW=$(ECO_FLOW) WORST_SIGNOFF=build/signoff/vologda_cfo-eco \
-	  WORST_BUILD=build/worst_paths_eco WORST_JOBS=6 || status=1; \
-	$(MAKE) --no-print-directory power-breakdown power-breakdown-bad POWER_RUN=build/signoff/vologda_cfo-eco || status=1; \
-	$(MAKE) --no-print-directory buffer-classes BUFFER_NETLIST=$(ECO_FLOW)/6_final.v BUFFER_BUILD=build/buffer_classes_eco || status=1; \
 	$(MAKE) --no-print-directory eco-proof eco-proof-bad || status=1; \
+	$(MAKE) --no-print-directory handoff handoff-bad || status=1; \
 	rm -f $(SCAN_NETLIST); \
 	exit $$status

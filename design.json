@@ -40,13 +40,13 @@
   "clocks": [
     {
       "port": "clk_adc",
-      "period_ns": 0.8,
-      "target_ns": 0.8
+      "period_ns": 0.714,
+      "target_ns": 0.714
     },
     {
       "port": "clk_dsp",
-      "period_ns": 0.8,
-      "target_ns": 0.8
+      "period_ns": 0.714,
+      "target_ns": 0.714
     },
     {
       "port": "clk_cfg",

@@ -1,8 +1,8 @@
 # Clocks
 
 # Create the fast clocks
-create_clock -name clk_adc -period 800 [get_ports clk_adc]
-create_clock -name clk_dsp -period 800 [get_ports clk_dsp]
+create_clock -name clk_adc -period 714 [get_ports clk_adc]
+create_clock -name clk_dsp -period 714 [get_ports clk_dsp]
 
 # Create the slow clocks
 # Only shift runs the flops on scan_clk. There the register port's clock mux drops clk_cfg, which then reaches no flop.

@@ -1,8 +1,8 @@
 # Hand-off views of the routed block
 
-# The views are release 1.2's, from the ECO's routed database.
+# The views come from the routed database of the flow.
 HANDOFF_BUILD   ?= build/handoff
-HANDOFF_FLOW    ?= $(ECO_BUILD)/flow
+HANDOFF_FLOW    ?= $(FLOW_BUILD)
 HANDOFF_THREADS ?= 4
 HANDOFF_PYTHON  ?= python3
 HANDOFF_STA     ?= sta

@@ -56,8 +56,8 @@ switch $::env(HANDOFF_STEP) {
     link_design chip
 
     # Create the chip's clocks, drivers and loads
-    create_clock -name clk_adc -period 800 [get_ports clk_adc]
-    create_clock -name clk_dsp -period 800 [get_ports clk_dsp]
+    create_clock -name clk_adc -period 714 [get_ports clk_adc]
+    create_clock -name clk_dsp -period 714 [get_ports clk_dsp]
     create_clock -name clk_cfg -period 10000 [get_ports clk_cfg]
     set_clock_uncertainty -setup 24 [all_clocks]
     set_clock_uncertainty -hold 8 [all_clocks]

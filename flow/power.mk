@@ -35,7 +35,7 @@ power-sources-bad: $(POWER_DEF)
 	! $(POWER_PYTHON) scripts/power_sources.py --def $(POWER_BUILD)/bad/no_m9.def --out $(POWER_BUILD)/bad/out.toml
 
 # Power of the sign-off run by cell class, unit and register group
-POWER_RUN ?= build/signoff/vologda_cfo
+POWER_RUN ?= build/signoff/vologda_cfo_1g4
 .PHONY: power-breakdown power-breakdown-bad
 power-breakdown:
 	$(POWER_PYTHON) scripts/power_breakdown.py --run $(POWER_RUN) --out build/power_breakdown

@@ -8,7 +8,7 @@ import pathlib
 import re
 import sys
 
-CLOCK_HZ = 1.25e9
+CLOCK_HZ = 1.0 / 0.714e-9
 REGISTER_CELL = re.compile(r"^(S?DFF|SDF|DHL|DLL)")
 GATE_CELL = re.compile(r"^ICG")
 TIE_CELL = re.compile(r"^TIE(HI|LO)")

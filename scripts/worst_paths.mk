@@ -3,7 +3,7 @@
 WORST_DIR      := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 WORST_FLOW     ?= $(or $(FLOW_BUILD),build/flow)
 WORST_MACROS   ?= build/macros
-WORST_SIGNOFF  ?= build/signoff/vologda_cfo
+WORST_SIGNOFF  ?= build/signoff/vologda_cfo_1g4
 WORST_BUILD    ?= build/worst_paths
 WORST_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 WORST_PYTHON   ?= python3

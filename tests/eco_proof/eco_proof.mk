@@ -1,11 +1,11 @@
-# Formal proofs of the ECO RTL at a peak-share ratio of 0 against 1.1, register by register
+# Formal proofs of the RTL at a peak-share ratio of 0 against 1.1, register by register
 
 ECO_PROOF_DIR  := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 ECO_PROOF_ROOT := $(abspath $(ECO_PROOF_DIR)/../..)
 
 ECO_PROOF_GOLDEN  ?= 36886dc
-ECO_PROOF_RTL     ?= $(abspath $(or $(ECO_BUILD),build/eco))/src/rtl
-ECO_PROOF_SOURCES ?= eco-src
+ECO_PROOF_RTL     ?= $(ECO_PROOF_ROOT)/rtl
+ECO_PROOF_SOURCES ?=
 ECO_PROOF_BUILD   ?= $(ECO_PROOF_ROOT)/build/eco_proof
 ECO_PROOF_UNITS   ?= cfo_peak_search cfo_burst_table cfo_regfile cfo_estimator vologda_cfo
 ECO_PROOF_RUN      = python3 $(ECO_PROOF_ROOT)/tests/eco_proof/run.py --release $(ECO_PROOF_GOLDEN)
@@ -13,7 +13,7 @@ ECO_PROOF_RUN      = python3 $(ECO_PROOF_ROOT)/tests/eco_proof/run.py --release 
 .PHONY: eco-proof eco-proof-bad
 
 # Prove each patched unit, and the top, equal to 1.1 with the ratio at 0
-# The patched copy comes from eco-src; set ECO_PROOF_SOURCES empty to prove a folder as it is.
+# ECO_PROOF_SOURCES names a target that writes the folder first, if any.
 eco-proof: $(ECO_PROOF_SOURCES)
 	$(ECO_PROOF_RUN) $(addprefix --unit ,$(ECO_PROOF_UNITS)) --build $(ECO_PROOF_BUILD)/proof $(ECO_PROOF_RTL)
 

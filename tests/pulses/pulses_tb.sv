@@ -4,7 +4,7 @@
 
 module pulses_tb;
 
-  localparam real FAST_PERIOD_NS = 0.8;
+  localparam real FAST_PERIOD_NS = 0.714;
   localparam real SLOW_PERIOD_NS = 10.0;
   localparam real DSP_OFFSET_NS = 0.29;
 

@@ -1,16 +1,10 @@
-include = ["signoff/vologda_cfo.limits.toml", "signoff/power_sources.toml"]
-name = "vologda_cfo-eco"
-design = "$eco/design.json"
+include = ["signoff/vologda_cfo_1g4.limits.toml", "signoff/power_sources.toml"]
+design = "design.json"
 
-# The ECO's build folder, which make's ECO_BUILD names
-[vars]
-eco = "build/eco"
-
-# Release 1.2: the peak-share ECO on release 1.1's routed database
 [files]
-synth = "$eco/synth/vologda_cfo.v"
-def = "$eco/flow/6_final.def"
-gds = "$eco/flow/6_final.gds"
+synth = "build/flow/synth/vologda_cfo.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
 
 # Word-aligned register map
 [[allow]]
@@ -171,49 +165,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement, and the RTL ties scan_out low"
 
-# Release 1.1's routed database, frozen but for the patch
-# Removed: the gates of the replaced cones of res_status, cfg_rdata[3:0], dirty_reg and
-# snapshot bit 18, which the patch leaves without loads. Clock tree: the new registers,
-# which join leaf nets of their clocks. The patch's other cells are new, named eco_.
-[frozen]
-start = "build/flow/6_final.def"
-keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = [
-  "u_estimator._1050_", "u_estimator._1069_", "u_estimator._1070_",
-  "u_regfile._465_", "u_regfile._489_", "u_regfile._490_", "u_regfile._491_",
-  "u_regfile._573_", "u_regfile._574_", "u_regfile._575_", "u_regfile._576_", "u_regfile._577_",
-  "u_regfile._578_", "u_regfile._588_", "u_regfile._589_", "u_regfile._590_", "u_regfile._591_",
-  "u_regfile._592_", "u_regfile._624_", "u_regfile._625_",
-  "u_regfile.u_adc_ctrl._179_", "u_regfile.u_adc_ctrl._193_", "u_regfile.u_adc_ctrl._194_",
-  "u_regfile.u_adc_ctrl._195_", "u_regfile.u_adc_status._385_",
-  "u_burst_table.last_peak*18*", "u_burst_table.result_peak*18*",
-  "u_estimator.accept_ratio*", "u_estimator.res_share_low*",
-  "u_estimator.u_peak_search.digit_*", "u_estimator.u_peak_search.frame_*",
-  "u_estimator.u_peak_search.share_*", "u_estimator.u_peak_search.step_*",
-  "u_regfile.peak_share*",
-  "u_regfile.u_adc_ctrl.fast_value*20*", "u_regfile.u_adc_ctrl.fast_value*21*",
-  "u_regfile.u_adc_ctrl.fast_value*22*", "u_regfile.u_adc_ctrl.fast_value*23*",
-  "u_regfile.u_adc_ctrl.held_value_reg*20*", "u_regfile.u_adc_ctrl.held_value_reg*21*",
-  "u_regfile.u_adc_ctrl.held_value_reg*22*", "u_regfile.u_adc_ctrl.held_value_reg*23*",
-]
-reason = "a functional ECO: the listed start gates are the replaced cones' dead logic, and the listed registers are the patch's new flip-flops, each hung on a leaf of its clock and stitched into a chain of its domain"
-
-# The patch's added cells, at most 1.5 times the plan's estimate of 830
-[[goal]]
-figure = "cells_added"
-max = 1250
-
-# Peak-share test, the bench of the patch beside the release's bench
+# Peak-share test, its own bench beside the release bench
+# make peak-share-cases writes the vectors from the model.
 [[extra_bench]]
 top = "peak_share_tb"
-files = ["$eco/src/tb/peak_share_tb.sv"]
+files = ["tb/peak_share_tb.sv"]
 plusargs = [
-  "+test=noise +cases=$eco/src/tests/peak_share/cases",
-  "+test=worst_bin +cases=$eco/src/tests/peak_share/cases",
-  "+test=equality +cases=$eco/src/tests/peak_share/cases",
-  "+test=change +cases=$eco/src/tests/peak_share/cases",
-  "+test=reset_cfg +cases=$eco/src/tests/peak_share/cases",
-  "+test=reset_adc +cases=$eco/src/tests/peak_share/cases",
-  "+test=regs +cases=$eco/src/tests/peak_share/cases",
-  "+test=ratio_off +cases=$eco/src/tests/peak_share/cases",
+  "+test=noise +cases=build/peak_share/cases",
+  "+test=worst_bin +cases=build/peak_share/cases",
+  "+test=equality +cases=build/peak_share/cases",
+  "+test=change +cases=build/peak_share/cases",
+  "+test=reset_cfg +cases=build/peak_share/cases",
+  "+test=reset_adc +cases=build/peak_share/cases",
+  "+test=regs +cases=build/peak_share/cases",
+  "+test=ratio_off +cases=build/peak_share/cases",
 ]
