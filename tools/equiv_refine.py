@@ -122,7 +122,7 @@ def main():
     command = [args.synth_exe, "--top", "cfo_refine", "-G", f"POINTS={args.points}"]
     for path in library_files:
         command += ["--lib", path]
-    command += BOXES + ["--period", "800", "--threads", str(args.threads), "--registers", "keep",
+    command += BOXES + ["--period", "714", "--threads", str(args.threads), "--registers", "keep",
                         "--same-polarity", "--dont-use", "DFFHQx4_ASAP7*", "--stages", "stages",
                         "-o", "net.v"] + mutated
     status = run(command, os.path.join(synth, "synth.log"), synth, timeout=600)

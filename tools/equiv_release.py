@@ -190,7 +190,7 @@ def check_unit(args, unit, work, golden, candidate, golden_design, design, libra
                    "netlist=net.v", "stages=stages", "reports=reports"] + candidate_sources
     else:
         command = [args.synth_exe, "--top", unit] + lib_words
-        command += ["--period", "800", "--threads", str(args.threads), "--registers", "keep",
+        command += ["--period", "714", "--threads", str(args.threads), "--registers", "keep",
                     "--same-polarity", "--dont-use", "DFFHQx4_ASAP7*", "--stages", "stages",
                     "-o", "net.v"] + candidate_sources
     status = run(command, os.path.join(synth, "synth.log"), synth, timeout=1200)
