@@ -1,4 +1,4 @@
-# Functional ECO of release 1.2 on release 1.1's routed database
+# ECO on the routed database of the flow
 
 ECO_BUILD   ?= build/eco
 ECO_THREADS ?= 8
@@ -10,11 +10,39 @@ eco_results := $(eco_work)/results/asap7/vologda_cfo/base
 eco_reports := $(eco_work)/reports/asap7/vologda_cfo/base
 eco_logs    := $(eco_work)/logs/asap7/vologda_cfo/base
 eco_netlist := $(eco_build)/synth/vologda_cfo.v
-eco_patches  = eco/rtl.patch eco/model.patch eco/bench.patch
+eco_patches  = $(wildcard eco/*.patch)
 eco_rtl      = $(subst rtl/,$(eco_src)/rtl/,$(FLOW_RTL))
 eco_liberty  = $(foreach lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SS_*.lib*),$(if $(findstring SRAM,$(lib))$(findstring FAKE,$(lib)),,$(lib))) $(MACRO_LIBS)
 
-.PHONY: eco-src eco-synth eco-cones eco-place eco-route eco-final eco
+# Timing margins of the repair (ps)
+# Repair aims 10 ps past zero, because the nets that the stage changes are timed on
+# their global routes until the final step extracts them.
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN  ?= 10
+
+# Parasitics of the start layout
+# ECO_SPEF names a folder with SS.spef and FF.spef (sign-off's parasitics folder,
+# build/signoff/NAME/parasitics), one SPEF for both corners, two SPEFs (SS, then FF),
+# or "flow" for the flow's own final extraction. Left empty, the stage times on the
+# global routes.
+ECO_SPEF ?=
+eco_spef = $(strip $(if $(filter flow,$(ECO_SPEF)),$(flow_results)/6_final.spef,$(if \
+  $(wildcard $(ECO_SPEF)/SS.spef),$(ECO_SPEF)/SS.spef $(ECO_SPEF)/FF.spef,$(ECO_SPEF))))
+
+# Functional edit, applied only where one is given
+# With patches in eco/ the edit script comes from the patched RTL's synthesis.
+ECO_EDITS ?= $(if $(eco_patches),$(ECO_BUILD)/eco_edit.tcl)
+
+# Input ports that get a hold cell in front of their register
+ECO_HOLD_PORTS ?=
+
+# New registers that one clock leaf may take
+ECO_LEAF_SINKS ?= 4
+
+# Hold kept on the new scan links at FF by the placement estimate (ps)
+ECO_LINK_HOLD ?= 20
+
+.PHONY: eco-src eco-synth eco-cones eco-place eco-route eco-final eco eco-leaf-rule eco-leaf-rule-bad
 
 eco-src: $(ECO_BUILD)/src.stamp
 eco-synth: $(eco_netlist)
@@ -30,6 +58,7 @@ $(ECO_BUILD)/stamps/src: flow-force
 	$(call flow_stamp,$(FLOW_RTL) $(eco_patches) design.json $(wildcard model/*.py) tb/vologda_cfo_tb.sv $(wildcard tests/model/*.py),'eco src')
 
 $(ECO_BUILD)/src.stamp: $(ECO_BUILD)/stamps/src
+	@test -n "$(eco_patches)" || { echo "eco: no patch in eco/"; exit 1; }
 	@echo "eco: patching a copy of the sources"
 	rm -rf $(eco_src)
 	mkdir -p $(eco_src)/tests
@@ -37,10 +66,9 @@ $(ECO_BUILD)/src.stamp: $(ECO_BUILD)/stamps/src
 	cp -r tests/model tests/cases $(eco_src)/tests/
 	for patch in $(eco_patches); do patch -p1 -s -d $(eco_src) < $$patch || exit 1; done
 	$(FLOW_PYTHON) scripts/eco_design.py design.json $(eco_src) $(ECO_BUILD)/design.json
-	cd $(eco_src) && $(FLOW_PYTHON) tests/peak_share/gen.py --out $(eco_src)/tests/peak_share/cases
 	touch $@
 
-# Synthesize the patched RTL with the release's script and constraints
+# Synthesize the patched RTL with the flow's script and constraints
 $(ECO_BUILD)/stamps/synth: $(ECO_BUILD)/src.stamp flow-force
 	$(call flow_stamp,$(eco_rtl) $(SYNTH_SCRIPT) $(flow_sdc_all),'$(SYNTHESIZE)' '$(SYNTH_VERSION)')
 
@@ -61,39 +89,43 @@ $(ECO_BUILD)/eco_edit.tcl: $(eco_netlist) $(flow_netlist) eco/changed_registers.
 	grep -v '^eco_cones: \(new\|changed\) ' $(ECO_BUILD)/cones.log
 	mv $@.partial $@
 
-# Release 1.1's hold margin that the stage closes
-# The five west inputs with the least hold at FF in shift in 1.1's sign-off (+7.6 to
-# +9.6 ps) get a hold cell each.
-ECO_HOLD_PORTS  = adc_data[96] adc_data[99] adc_data[133] adc_data[18] adc_data[26]
-
-# New registers that one clock leaf may take
-ECO_LEAF_SINKS = 4
-
-# Hold kept on the new scan links at FF by the placement estimate (ps)
-ECO_LINK_HOLD = 20
-
 # Run a script of the ECO in the stock flow's setting, on the layout tool
-ECO_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath $(flow_dir)/config.mk) WORK_HOME=$(eco_work) \
+eco_stock = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(flow_dir)/config.mk) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(ECO_THREADS) \
-  SYNTH_NETLIST_FILES=$(eco_netlist) SDC_FILE=$(abspath $(FLOW_SDC)) \
-  FLOW_CONSTRAINTS=$(abspath $(FLOW_SDC)) FLOW_OUT=$(eco_build)/flow \
+  SYNTH_NETLIST_FILES=$(if $(ECO_EDITS),$(eco_netlist),$(flow_netlist)) SDC_FILE=$(abspath $(FLOW_SDC)) \
+  FLOW_CONSTRAINTS=$(abspath $(FLOW_SDC)) \
   CTS_EXTRA_ARGS='$(LAYOUT_CTS_ARGS)' LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) \
-  DONT_USE_CELLS='$(flow_dont_use)' \
+  DONT_USE_CELLS='$(flow_dont_use)'
+ECO_MAKE = $(eco_stock) WORK_HOME=$(eco_work) FLOW_OUT=$(eco_build)/flow \
   -o $(eco_results)/1_2_yosys.v -o $(eco_results)/1_2_yosys.sdc
 
-# Place the patch on the routed database and route it globally
-$(ECO_BUILD)/flow/5_eco_grt.odb: $(ECO_BUILD)/eco_edit.tcl $(FLOW_BUILD)/6_final.odb $(flow_dir)/eco.tcl
-	@echo "eco: placement and global route of the patch"
+# Redo the stage when its start, script, edit, parasitics or settings change
+# The start is read as it stands: the stage never runs the flow, which other work may
+# be rebuilding, so make final must have written it.
+$(ECO_BUILD)/stamps/eco: flow-force
+	@test -f $(FLOW_BUILD)/6_final.odb || { echo "eco: no start database $(FLOW_BUILD)/6_final.odb"; exit 1; }
+	$(call flow_stamp,$(FLOW_BUILD)/6_final.odb $(flow_dir)/eco.tcl $(ECO_EDITS) $(wildcard $(eco_spef)),'spef $(eco_spef)' \
+	  'setup $(ECO_SETUP_MARGIN)' 'hold $(ECO_HOLD_MARGIN)' 'ports $(ECO_HOLD_PORTS)' 'leaf $(ECO_LEAF_SINKS)' \
+	  'link $(ECO_LINK_HOLD)' 'threads $(ECO_THREADS)' '$(LAYOUT_VERSION)')
+
+# Edit, repair and route the routed database of the flow
+$(ECO_BUILD)/flow/5_eco_grt.odb: $(ECO_BUILD)/stamps/eco $(ECO_EDITS)
+	@echo "eco: $(if $(ECO_EDITS),edit $(ECO_EDITS) and )timing repair on $(FLOW_BUILD)/6_final.odb$(if $(eco_spef), with $(eco_spef))"
+	@for spef in $(eco_spef); do test -f $$spef || { echo "eco: no SPEF $$spef"; exit 1; }; done
+	rm -rf $(eco_work) $(@D)/5_* $(@D)/6_*
 	mkdir -p $(eco_results) $(eco_logs) $(eco_reports) $(@D)
 	cp $(FLOW_BUILD)/6_final.odb $(eco_results)/5_eco_start.odb
 	cp $(flow_results)/6_final.sdc $(eco_results)/5_eco_start.sdc
 	$(ECO_MAKE) RUN_SCRIPT=$(abspath $(flow_dir)/eco.tcl) RUN_LOG_NAME_STEM=5_eco_grt \
-	  ECO_START_DB=5_eco_start.odb ECO_START_SDC=5_eco_start.sdc ECO_EDITS=$(abspath $<) \
+	  ECO_START_DB=5_eco_start.odb ECO_START_SDC=5_eco_start.sdc ECO_EDITS=$(if $(ECO_EDITS),$(abspath $(ECO_EDITS))) \
+	  ECO_SPEF_FILES='$(abspath $(eco_spef))' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_HOLD_PORTS='$(ECO_HOLD_PORTS)' ECO_LINK_HOLD=$(ECO_LINK_HOLD) ECO_LEAF_SINKS=$(ECO_LEAF_SINKS) \
 	  ECO_OUT_DB=$(eco_results)/5_eco_grt.odb ECO_ROUTE_DB=$(eco_results)/5_route.odb \
-	  run > $(eco_build)/flow/5_eco.log 2>&1 || { grep -i 'error' $(eco_build)/flow/5_eco.log | tail -5; exit 1; }
-	grep '^eco: [0-9]\|^eco: new\|slack' $(eco_build)/flow/5_eco.log | tail -12
+	  run > $(eco_build)/flow/5_eco.log 2>&1 || { grep -i 'error' $(eco_build)/flow/5_eco.log | tail -5; \
+	  echo "eco: the stage failed, see $(eco_build)/flow/5_eco.log"; exit 1; }
+	grep '^eco: ' $(eco_build)/flow/5_eco.log
+	cp $(eco_reports)/eco_changes.txt $(ECO_BUILD)/flow/eco_changes.txt
 	cp $(eco_results)/5_eco_grt.odb $@
 	cp $(eco_results)/5_route.odb $(ECO_BUILD)/flow/5_route.odb
 	cp $(eco_results)/5_eco_start.sdc $(eco_results)/5_route.sdc
@@ -108,5 +140,40 @@ $(ECO_BUILD)/flow/6_final.gds: $(ECO_BUILD)/flow/5_route.odb $(flow_final)
 	$(ECO_MAKE) do-gds >> $(eco_build)/flow/6_final.log 2>&1 || { tail -5 $(eco_build)/flow/6_final.log; exit 1; }
 	cp $(eco_results)/6_final.def $(eco_results)/6_final.v $(eco_results)/6_final.odb $(ECO_BUILD)/flow/
 	cp $(eco_results)/6_final.gds $@
+	head -3 $(ECO_BUILD)/flow/6_final.timing.rpt
 
 $(ECO_BUILD)/flow/6_final.def $(ECO_BUILD)/flow/6_final.v: $(ECO_BUILD)/flow/6_final.gds ;
+
+# Check the rule that keeps new registers off the clock leaves of port registers
+# The named registers load from cfg_wdata through the register file's write mux, and
+# each must count as a port register on a leaf to keep. ECO_LEAF_DB defaults to the
+# flow's routed database; release 1.2's ECO database shows where the old rule failed.
+ECO_LEAF_DB        ?= $(FLOW_BUILD)/6_final.odb
+ECO_LEAF_REGISTERS ?= u_regfile.ctrl_derotate_enable* u_regfile.peak_share*
+eco_leaf_work       = $(eco_build)/leaf_rule/$(1)
+eco_leaf_results    = $(call eco_leaf_work,$(1))/results/asap7/vologda_cfo/base
+eco_leaf_setup = mkdir -p $(call eco_leaf_results,$(1)) && \
+  ln -sf $(abspath $(ECO_LEAF_DB)) $(call eco_leaf_results,$(1))/leaf.odb && \
+  echo 'source $(abspath $(FLOW_SDC))' > $(call eco_leaf_results,$(1))/leaf.sdc
+eco_leaf_run = $(eco_stock) WORK_HOME=$(call eco_leaf_work,$(1)) RUN_SCRIPT=$(abspath $(flow_dir)/eco.tcl) \
+  RUN_LOG_NAME_STEM=leaf_rule ECO_START_DB=leaf.odb ECO_START_SDC=leaf.sdc ECO_LEAF_CHECK='$(ECO_LEAF_REGISTERS)' $(2) \
+  run > $(eco_build)/leaf_rule/$(1).log 2>&1
+
+eco-leaf-rule:
+	@test -f $(ECO_LEAF_DB) || { echo "eco: no database $(ECO_LEAF_DB)"; exit 1; }
+	$(call eco_leaf_setup,good)
+	$(call eco_leaf_run,good) || { grep -i 'error\|^eco: ' $(eco_build)/leaf_rule/good.log | tail -20; exit 1; }
+	grep '^eco: ' $(eco_build)/leaf_rule/good.log
+
+# See the check fail with release 1.2's rule, and on a database whose register is cut from its cone
+eco-leaf-rule-bad:
+	@test -f $(ECO_LEAF_DB) || { echo "eco: no database $(ECO_LEAF_DB)"; exit 1; }
+	$(call eco_leaf_setup,direct)
+	! $(call eco_leaf_run,direct,ECO_LEAF_RULE=direct)
+	grep '^eco: \|rror' $(eco_build)/leaf_rule/direct.log | tail -10
+	grep -q 'not kept by port_register_direct' $(eco_build)/leaf_rule/direct.log
+	$(call eco_leaf_setup,cut)
+	! $(call eco_leaf_run,cut,ECO_LEAF_CUT='u_regfile.ctrl_derotate_enable*')
+	grep '^eco: \|rror' $(eco_build)/leaf_rule/cut.log | tail -10
+	grep -q 'not kept by port_register$$' $(eco_build)/leaf_rule/cut.log
+	@echo "eco-leaf-rule-bad: the check failed on both bad inputs, as it must"
