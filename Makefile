@@ -155,7 +155,7 @@ signoff: macro-libs peak-share-cases final
 	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(FLOW_BUILD)/6_final.def SCAN_BUILD=build/scan_final || status=1; \
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(abspath $(SCAN_NETLIST)) CELL_MODELS='$(ROUTED_CELLS)' || status=1; \
 	$(MAKE) --no-print-directory pulses PULSES_NETLIST=$(abspath $(SCAN_NETLIST)) CELL_MODELS='$(ROUTED_CELLS)' || status=1; \
-	$(MAKE) --no-print-directory measure MEASURE_DEF=$(FLOW_BUILD)/6_final.def || status=1; \
+	$(MAKE) --no-print-directory measure MEASURE_DEF=$(FLOW_BUILD)/6_final.def MEASURE_SPEF=build/signoff/vologda_cfo_1g4/parasitics || status=1; \
 	$(MAKE) --no-print-directory port-slack || status=1; \
 	$(MAKE) --no-print-directory worst-paths worst-paths-bad WORST_JOBS=6 || status=1; \
 	$(MAKE) --no-print-directory power-breakdown power-breakdown-bad || status=1; \

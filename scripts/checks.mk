@@ -16,7 +16,7 @@ checks_lefs = $(addprefix $(CHECKS_PLATFORM)/lef/,asap7_tech_1x_201209.lef \
   fakeregfile_128x64.lef fakeregfile_64x64.lef)
 checks_macro_models = $(CHECKS_ROOT)/macros/fakeregfile_128x64.sv $(CHECKS_ROOT)/macros/fakeregfile_64x64.sv
 
-.PHONY: cell-models cell-models-bad scan-shift scan-shift-bad measure measure-bad measure-bad-clock \
+.PHONY: cell-models cell-models-bad scan-shift scan-shift-bad measure measure-bad measure-bad-clock measure-bad-spef \
   buffer-classes buffer-classes-bad
 
 # Netlist of the placed layout
@@ -68,16 +68,23 @@ scan-shift-bad: cell-models
 	$(SCAN_RUN) --build $(SCAN_BUILD)/cross --damage cross
 
 # Utilization, SLVT share, instances, insertion delay and skew
-# The clock-tree figures need a DEF of the layout after the tree is built.
-MEASURE_GP_DEF  ?= $(FLOW_BUILD)/3_3_place_gp.def
-MEASURE_DEF     ?= $(FLOW_BUILD)/3_place.def
-MEASURE_CTS_ODB ?= $(FLOW_BUILD)/4_cts.odb
-MEASURE_BUILD   ?= build/measure
-MEASURE_CTS_DEF ?= $(firstword $(wildcard $(FLOW_BUILD)/4_cts.def) $(MEASURE_BUILD)/4_cts.def)
+# The clock-tree figures need a DEF of the layout after the tree is built. Where MEASURE_SPEF names a sign-off
+# run's parasitics folder, the routed layout timed with its SS.spef and FF.spef carries the clock limits instead.
+MEASURE_GP_DEF     ?= $(FLOW_BUILD)/3_3_place_gp.def
+MEASURE_DEF        ?= $(FLOW_BUILD)/3_place.def
+MEASURE_CTS_ODB    ?= $(FLOW_BUILD)/4_cts.odb
+MEASURE_BUILD      ?= build/measure
+MEASURE_CTS_DEF    ?= $(firstword $(wildcard $(FLOW_BUILD)/4_cts.def) $(MEASURE_BUILD)/4_cts.def)
+MEASURE_SPEF       ?=
+MEASURE_ROUTED_DEF ?= $(FLOW_BUILD)/6_final.def
+MEASURE_MACROS     ?= build/macros
+MEASURE_BAD_SPEF   ?= $(or $(MEASURE_SPEF),build/signoff/vologda_cfo_1g4/parasitics)
 # Options of measure.py can tighten a limit, for example --skew-max 60.
 MEASURE_LIMITS  ?=
-MEASURE_RUN = $(CHECKS_PYTHON) $(CHECKS_DIR)/measure.py --platform $(CHECKS_PLATFORM) \
+MEASURE_RUN = $(CHECKS_PYTHON) $(CHECKS_DIR)/measure.py --platform $(CHECKS_PLATFORM) --macros $(MEASURE_MACROS) \
   --openroad $(CHECKS_OPENROAD) --threads $(CHECKS_THREADS) $(MEASURE_LIMITS)
+measure_spef = $(if $(MEASURE_SPEF),--routed-def $(MEASURE_ROUTED_DEF) \
+  --spef-ss $(MEASURE_SPEF)/SS.spef --spef-ff $(MEASURE_SPEF)/FF.spef)
 
 # Write the clock-tree database out as DEF, where the flow has not
 $(MEASURE_BUILD)/4_cts.def: $(MEASURE_CTS_ODB)
@@ -89,13 +96,16 @@ $(MEASURE_BUILD)/4_cts.def: $(MEASURE_CTS_ODB)
 
 measure: $(MEASURE_GP_DEF) $(MEASURE_DEF) $(if $(wildcard $(MEASURE_CTS_ODB)),$(MEASURE_CTS_DEF))
 	$(if $(wildcard $(MEASURE_CTS_ODB) $(MEASURE_CTS_DEF)),,@echo "measure: no $(MEASURE_CTS_ODB) yet")
-	$(MEASURE_RUN) --gp-def $(MEASURE_GP_DEF) --def $(MEASURE_DEF) --cts-def $(MEASURE_CTS_DEF) --out $(MEASURE_BUILD)
+	$(MEASURE_RUN) --gp-def $(MEASURE_GP_DEF) --def $(MEASURE_DEF) --cts-def $(MEASURE_CTS_DEF) $(measure_spef) \
+	  --out $(MEASURE_BUILD)
 
 # See the measurement fail on a layout whose core lost its upper half of rows,
 # on the placed layout with the SLVT limit tightened below its share and the
-# instance plan set to the estimate from before synthesis, and once
-# the tree is built, on that layout with the skew limit tightened to 1 ps
-measure-bad: $(MEASURE_GP_DEF) $(MEASURE_DEF) $(if $(wildcard $(MEASURE_CTS_ODB)),measure-bad-clock)
+# instance plan set to the estimate from before synthesis, once
+# the tree is built, on that layout with the skew limit tightened to 1 ps,
+# and once sign-off has extracted the routed layout, on broken SPEF
+measure-bad: $(MEASURE_GP_DEF) $(MEASURE_DEF) $(if $(wildcard $(MEASURE_CTS_ODB)),measure-bad-clock) \
+  $(if $(wildcard $(MEASURE_BAD_SPEF)/SS.spef),measure-bad-spef)
 	mkdir -p $(MEASURE_BUILD)/bad
 	# Drop the rows of the upper half, which halves the core
 	awk 'NR == FNR { if ($$1 == "ROW" && $$5 > top) top = $$5; next } !($$1 == "ROW" && $$5 > top / 2)' \
@@ -115,6 +125,51 @@ measure-bad-clock: $(MEASURE_CTS_DEF)
 	$(MEASURE_RUN) --only clock --cts-def $(MEASURE_CTS_DEF) --skew-max 1 \
 	  --out $(MEASURE_BUILD)/bad/skew > $(MEASURE_BUILD)/bad/skew.log; status=$$?; cat $(MEASURE_BUILD)/bad/skew.log; test $$status -ne 0
 	grep -q '^measure: clock_skew_adc = .*: FAIL$$' $(MEASURE_BUILD)/bad/skew.log
+
+# See the routed clock figures fail without SPEF, on a SPEF cut after half its nets, on one cut mid-line, on one
+# with a net added that the layout lacks, and, where MEASURE_OTHER_SPEF names one, on the SPEF of another layout
+MEASURE_OTHER_SPEF ?=
+measure_bad_spef = $(MEASURE_BUILD)/bad/spef
+measure_routed = $(MEASURE_RUN) --only clock --routed-def $(MEASURE_ROUTED_DEF)
+measure-bad-spef:
+	rm -rf $(measure_bad_spef)
+	mkdir -p $(measure_bad_spef)
+	# Name a missing SS file and leave the FF corner out
+	$(measure_routed) --spef-ss $(measure_bad_spef)/none/SS.spef --out $(measure_bad_spef)/missing \
+	  > $(measure_bad_spef)/missing.log; status=$$?; cat $(measure_bad_spef)/missing.log; test $$status -ne 0
+	grep -q '^measure: insertion_adc_SS_signoff_spef: FAIL (can.t measure: no SPEF .*/none/SS.spef)$$' \
+	  $(measure_bad_spef)/missing.log
+	grep -q '^measure: skew_dsp_FF_signoff_spef: FAIL (can.t measure: no SPEF given for FF)$$' $(measure_bad_spef)/missing.log
+	# Cut the SS file after half its nets and the FF file in the middle of a line
+	nets=$$(grep -c '^\*D_NET' $(MEASURE_BAD_SPEF)/SS.spef); \
+	  awk -v half=$$((nets / 2)) '/^\*D_NET/ && ++count > half { exit } { print }' $(MEASURE_BAD_SPEF)/SS.spef \
+	  > $(measure_bad_spef)/half.spef
+	head -c $$(($$(stat -c %s $(MEASURE_BAD_SPEF)/FF.spef) / 2)) $(MEASURE_BAD_SPEF)/FF.spef > $(measure_bad_spef)/torn.spef
+	! cmp -s $(MEASURE_BAD_SPEF)/SS.spef $(measure_bad_spef)/half.spef
+	! cmp -s $(MEASURE_BAD_SPEF)/FF.spef $(measure_bad_spef)/torn.spef
+	$(measure_routed) --spef-ss $(measure_bad_spef)/half.spef --spef-ff $(measure_bad_spef)/torn.spef \
+	  --out $(measure_bad_spef)/cut > $(measure_bad_spef)/cut.log; status=$$?; cat $(measure_bad_spef)/cut.log; test $$status -ne 0
+	grep -q '^measure: insertion_adc_SS_signoff_spef: FAIL (can.t measure: .* unannotated .*)$$' $(measure_bad_spef)/cut.log
+	grep -Eq '^measure: insertion_adc_FF_signoff_spef: FAIL \(can.t measure: .*(read_spef stopped|unannotated) .*\)$$' \
+	  $(measure_bad_spef)/cut.log
+	# Add a net that the layout lacks to the whole SS file
+	{ cat $(MEASURE_BAD_SPEF)/SS.spef; printf '\n*D_NET foreign_net 0.0001\n*CONN\n*P foreign_net O\n*CAP\n1 foreign_net 0.0001\n*END\n'; } \
+	  > $(measure_bad_spef)/foreign.spef
+	$(measure_routed) --spef-ss $(measure_bad_spef)/foreign.spef --spef-ff $(measure_bad_spef)/foreign.spef \
+	  --out $(measure_bad_spef)/foreign > $(measure_bad_spef)/foreign.log; status=$$?; cat $(measure_bad_spef)/foreign.log; \
+	  test $$status -ne 0
+	grep -q '^measure: skew_dsp_FF_signoff_spef: FAIL (can.t measure: .*foreign.spef names what the layout lacks .*net foreign_net not found' \
+	  $(measure_bad_spef)/foreign.log
+	# Read another layout's SPEF where one is named
+	if [ -n "$(MEASURE_OTHER_SPEF)" ]; then \
+	  $(measure_routed) --spef-ss $(MEASURE_OTHER_SPEF) --spef-ff $(MEASURE_OTHER_SPEF) --out $(measure_bad_spef)/other \
+	    > $(measure_bad_spef)/other.log; status=$$?; cat $(measure_bad_spef)/other.log; test $$status -ne 0 && \
+	  grep -Eq '^measure: insertion_adc_SS_signoff_spef: FAIL \(can.t measure: .*(unannotated|names what the layout lacks) ' \
+	    $(measure_bad_spef)/other.log; \
+	else \
+	  echo "measure: no MEASURE_OTHER_SPEF, so no SPEF of another layout was tried"; \
+	fi
+	@echo "measure: every broken SPEF failed, as it must"
 
 # Hold, repair and tie cells of the routed netlist by class
 BUFFER_NETLIST ?= $(FLOW_BUILD)/6_final.v

@@ -2,6 +2,7 @@
 """Utilization, SLVT share, instance count, insertion delay and skew."""
 
 import argparse
+import concurrent.futures
 import json
 import os
 import pathlib
@@ -20,10 +21,13 @@ MACROS = ["fakeregfile_128x64.lib", "fakeregfile_64x64.lib"]
 FIGURE = re.compile(r"^measure: figure (\w+) (\S+)$")
 
 
-def run_openroad(task, layout, settings, log, threads, timeout, extra=None, label=""):
+def run_openroad(task, layout, settings, log, threads, timeout, extra=None, label="", spef=None):
     # Run the Tcl script on one layout and collect its figures
-    environment = dict(os.environ, MEASURE_TASK=task, MEASURE_DEF=str(layout),
-                       MEASURE_LEFS=" ".join(settings["lefs"]), QT_QPA_PLATFORM="offscreen")
+    # Make exports its command-line variables, MEASURE_SPEF among them, so the inherited MEASURE_ names are
+    # dropped: a session must see a SPEF only where it was given one.
+    environment = {name: value for name, value in os.environ.items() if not name.startswith("MEASURE_")}
+    environment.update(MEASURE_TASK=task, MEASURE_DEF=str(layout), MEASURE_LEFS=" ".join(settings["lefs"]),
+                       QT_QPA_PLATFORM="offscreen")
     environment.update(extra or {})
     command = [settings["openroad"], "-exit", "-no_splash", "-no_init", "-threads", str(threads),
                str(ROOT / "scripts/measure.tcl")]
@@ -50,6 +54,14 @@ def run_openroad(task, layout, settings, log, threads, timeout, extra=None, labe
     if process.returncode != 0:
         errors = [line for line in output.splitlines() if "Error" in line or "ERROR" in line]
         return None, (errors[-1] if errors else f"exit {process.returncode}") + f", log in {log}"
+
+    # Refuse a SPEF that names nets or pins the layout lacks
+    # The SPEF reader only warns on them, with the file's name in each warning.
+    if spef is not None:
+        complaints = [line for line in output.splitlines() if line.startswith("[WARNING") and str(spef) in line]
+        if complaints:
+            return None, (f"{spef} names what the layout lacks ({len(complaints)} warnings, the first "
+                          f"'{complaints[0]}'), log in {log}")
     return figures, ""
 
 
@@ -77,6 +89,11 @@ def main():
     parser.add_argument("--gp-def", type=pathlib.Path, help="layout at global placement")
     parser.add_argument("--def", dest="layout", type=pathlib.Path, help="latest placed or routed layout")
     parser.add_argument("--cts-def", type=pathlib.Path, help="layout with the clock trees built")
+    parser.add_argument("--routed-def", type=pathlib.Path, help="routed layout that sign-off extracted")
+    parser.add_argument("--spef-ss", type=pathlib.Path, help="sign-off's SPEF of the routed layout at SS")
+    parser.add_argument("--spef-ff", type=pathlib.Path, help="sign-off's SPEF of the routed layout at FF")
+    parser.add_argument("--macros", type=pathlib.Path, default=ROOT / "build/macros",
+                        help="folder of the macros' run-time Liberty, read with the SPEF")
     parser.add_argument("--sdc", type=pathlib.Path, default=ROOT / "constraints/vologda_cfo.sdc")
     parser.add_argument("--parasitics", type=pathlib.Path, default=ROOT / "flow/parasitics.tcl")
     parser.add_argument("--clock-domains", type=pathlib.Path, default=ROOT / "flow/clock_domains.tcl")
@@ -99,6 +116,7 @@ def main():
                 "lefs": [str(arguments.platform / "lef" / name) for name in LEFS]}
     verdicts = Verdicts()
     sources = {}
+    parasitics = {}
 
     def readable(key, path):
         if path is None or not path.is_file():
@@ -139,59 +157,150 @@ def main():
                                abs(figures["instances"] - plan) <= plan * arguments.instances_tolerance / 100)
 
     if arguments.only in (None, "clock"):
-        # Insertion delay and skew at both corners, side by side
-        print(f"measure: clock trees of {arguments.cts_def} at SS and FF")
-        keys = [f"{kind}_{domain}" for kind in ("insertion_delay", "clock_skew") for domain in ("adc", "dsp")]
-        if arguments.cts_def is None or not arguments.cts_def.is_file():
-            for key in keys:
-                verdicts.broken(key, f"no clock-tree layout {arguments.cts_def}")
-        else:
-            libraries = arguments.platform / "lib" / "NLDM"
-            runs = {}
+        # Insertion delay and skew at both corners, on the clock-tree layout with estimated wires and, where
+        # sign-off's SPEF is given, on the routed layout with it
+        # The routed figures then carry the limits, and the estimate stays as a figure only.
+        routed = any(path is not None for path in (arguments.routed_def, arguments.spef_ss, arguments.spef_ff))
+        corners = ("SS", "FF")
+        domains = ("adc", "dsp")
+        kit = arguments.platform / "lib" / "NLDM"
 
-            def work(corner, extra):
-                runs[corner] = run_openroad("clock", arguments.cts_def, settings,
-                                            arguments.out / f"clock_{corner.lower()}.log",
-                                            max(1, arguments.threads // 2), arguments.timeout, extra, f"{corner} ")
+        def corner_libraries(corner, macros):
+            libs = [kit / name.format(vt=vt, corner=corner) for vt in ("L", "R", "SL") for name in LIBRARIES]
+            libs += [macros / name for name in MACROS]
+            missing = [lib for lib in libs if not lib.is_file()]
+            return [str(lib) for lib in libs], (f"no Liberty {missing[0]}" if missing else "")
 
-            workers = []
-            for corner in ("SS", "FF"):
-                libs = [str(libraries / name.format(vt=vt, corner=corner)) for vt in ("L", "R", "SL") for name in LIBRARIES]
-                libs += [str(libraries / name) for name in MACROS]
-                missing = [lib for lib in libs if not pathlib.Path(lib).is_file()]
-                if missing:
-                    runs[corner] = (None, f"no Liberty {missing[0]}")
+        sessions = {}
+        runs = {}
+        common = {"MEASURE_SDC": str(arguments.sdc.resolve()),
+                  "MEASURE_PARASITICS": str(arguments.parasitics.resolve()),
+                  "MEASURE_CLOCK_DOMAINS": str(arguments.clock_domains.resolve()),
+                  "PLATFORM_DIR": str(arguments.platform)}
+        estimate = arguments.cts_def is not None and arguments.cts_def.is_file()
+        if not estimate and not routed:
+            runs.update({(corner, "placement_estimate"): (None, f"no clock-tree layout {arguments.cts_def}")
+                         for corner in corners})
+        elif not estimate:
+            print(f"measure: no clock-tree layout {arguments.cts_def or 'given'}, "
+                  "so no placement estimate beside the routed figures")
+        if estimate:
+            print(f"measure: clock trees of {arguments.cts_def} at SS and FF, wires estimated from placement")
+            for corner in corners:
+                libs, problem = corner_libraries(corner, arguments.platform / "lib" / "NLDM")
+                if problem:
+                    runs[(corner, "placement_estimate")] = (None, problem)
                     continue
-                extra = {"MEASURE_LIBS": " ".join(libs), "MEASURE_SDC": str(arguments.sdc.resolve()),
-                         "MEASURE_PARASITICS": str(arguments.parasitics.resolve()),
-                         "MEASURE_CLOCK_DOMAINS": str(arguments.clock_domains.resolve()),
-                         "PLATFORM_DIR": str(arguments.platform)}
-                workers.append(threading.Thread(target=work, args=(corner, extra)))
-                workers[-1].start()
-            for worker in workers:
-                worker.join()
-            for domain in ("adc", "dsp"):
+                sessions[(corner, "placement_estimate")] = dict(
+                    layout=arguments.cts_def, spef=None, label=f"{corner} placement estimate ",
+                    extra=dict(common, MEASURE_LIBS=" ".join(libs), MEASURE_LABEL=f"{corner}_placement_estimate"))
+        if routed:
+            print(f"measure: clock trees of {arguments.routed_def} at SS and FF, with sign-off's SPEF")
+            spefs = {"SS": arguments.spef_ss, "FF": arguments.spef_ff}
+            for corner in corners:
+                libs, problem = corner_libraries(corner, arguments.macros)
+                spef = spefs[corner]
+                if arguments.routed_def is None or not arguments.routed_def.is_file():
+                    problem = f"no routed layout {arguments.routed_def}"
+                elif spef is None:
+                    problem = f"no SPEF given for {corner}"
+                elif not spef.is_file() or spef.stat().st_size == 0:
+                    problem = f"no SPEF {spef}"
+                if problem:
+                    runs[(corner, "signoff_spef")] = (None, problem)
+                    continue
+                spef = spef.resolve()
+                sessions[(corner, "signoff_spef")] = dict(
+                    layout=arguments.routed_def, spef=spef, label=f"{corner} signoff SPEF ",
+                    extra=dict(common, MEASURE_LIBS=" ".join(libs), MEASURE_LABEL=f"{corner}_signoff_spef",
+                               MEASURE_SPEF=str(spef)))
+
+        # Run the sessions side by side within the threads given
+        def work(key, session):
+            corner, wires = key
+            runs[key] = run_openroad("clock", session["layout"], settings,
+                                     arguments.out / f"clock_{corner.lower()}_{wires}.log", per_session,
+                                     arguments.timeout, session["extra"], session["label"], session["spef"])
+
+        if sessions:
+            parallel = min(len(sessions), arguments.threads)
+            per_session = max(1, arguments.threads // parallel)
+            with concurrent.futures.ThreadPoolExecutor(max_workers=parallel) as pool:
+                for future in [pool.submit(work, key, session) for key, session in sessions.items()]:
+                    future.result()
+
+        # Judge the routed figures corner by corner
+        if routed:
+            for domain in domains:
+                for corner in corners:
+                    figures, problem = runs[(corner, "signoff_spef")]
+                    for figure, limit in (("insertion", arguments.insertion_max), ("skew", arguments.skew_max)):
+                        key = f"{figure}_{domain}_{corner}_signoff_spef"
+                        sources[key] = str(arguments.routed_def)
+                        parasitics[key] = str(spefs[corner])
+                        if figures is None or key not in figures:
+                            verdicts.broken(key, problem or "no figure")
+                            continue
+                        verdicts.judge(key, figures[key], f"at most {limit:g} ps", figures[key] <= limit, " ps")
+                        verdicts.results[key]["corner"] = corner
+                    if figures is None:
+                        continue
+                    earliest = figures.get(f"macro_earliest_{domain}_{corner}_signoff_spef")
+                    latest = figures.get(f"macro_latest_{domain}_{corner}_signoff_spef")
+                    key = f"macro_clock_{domain}_{corner}_signoff_spef"
+                    if earliest is None or latest is None:
+                        print(f"measure: {key}: no macro clock pin sees clk_{domain}, figure only")
+                        continue
+                    print(f"measure: {key} = {earliest:g} to {latest:g} ps, out of the skew: figure only")
+                    verdicts.results[key] = {"earliest": earliest, "latest": latest, "result": "figure only",
+                                             "corner": corner}
+                    sources[key] = str(arguments.routed_def)
+                    parasitics[key] = str(spefs[corner])
+
+        # Keep the estimate as figures beside the routed ones
+        if routed and estimate:
+            for domain in domains:
+                for corner in corners:
+                    figures, problem = runs[(corner, "placement_estimate")]
+                    for figure in ("insertion", "skew"):
+                        key = f"{figure}_{domain}_{corner}_placement_estimate"
+                        sources[key] = str(arguments.cts_def)
+                        parasitics[key] = "placement estimate"
+                        if figures is None or key not in figures:
+                            verdicts.broken(key, problem or "no figure")
+                            continue
+                        print(f"measure: {key} = {figures[key]:g} ps: figure only")
+                        verdicts.results[key] = {"value": figures[key], "result": "figure only", "corner": corner}
+
+        # Judge the estimate where no SPEF is given
+        if not routed:
+            for domain in domains:
                 for kind, figure, limit in (("insertion_delay", "insertion", arguments.insertion_max),
                                             ("clock_skew", "skew", arguments.skew_max)):
                     key = f"{kind}_{domain}"
                     sources[key] = str(arguments.cts_def)
+                    parasitics[key] = "placement estimate"
                     values = {}
-                    for corner in ("SS", "FF"):
-                        figures, problem = runs[corner]
-                        if figures is None or f"{figure}_{domain}" not in figures:
+                    for corner in corners:
+                        figures, problem = runs[(corner, "placement_estimate")]
+                        name = f"{figure}_{domain}_{corner}_placement_estimate"
+                        if figures is None or name not in figures:
                             verdicts.broken(key, f"{corner}: {problem or 'no figure'}")
                             break
-                        values[corner] = figures[f"{figure}_{domain}"]
-                        print(f"measure: {key} at {corner} = {values[corner]:g} ps")
+                        values[corner] = figures[name]
+                        print(f"measure: {name} = {values[corner]:g} ps")
                     else:
                         worst = max(values.values())
-                        verdicts.judge(key, worst, f"at most {limit:g} ps at SS and FF", worst <= limit, " ps")
+                        verdicts.judge(key, worst, f"at most {limit:g} ps at SS and FF on the placement estimate",
+                                       worst <= limit, " ps")
                         verdicts.results[key]["corners"] = values
 
     # Write the figures
     for key, source in sources.items():
         if key in verdicts.results:
             verdicts.results[key]["layout"] = source
+            if key in parasitics:
+                verdicts.results[key]["parasitics"] = parasitics[key]
     figures_file = arguments.out / "figures.json"
     figures_file.write_text(json.dumps(verdicts.results, indent=2) + "\n")
     print(f"measure: figures in {figures_file}")

@@ -66,8 +66,61 @@ switch $::env(MEASURE_TASK) {
     set ::clock_tree_built 1
     source $::env(MEASURE_SDC)
     set_propagated_clock [all_clocks]
-    source $::env(MEASURE_PARASITICS)
-    estimate_parasitics -placement
+    set label $::env(MEASURE_LABEL)
+    if {[info exists ::env(MEASURE_SPEF)]} {
+      # Read the corner's extraction
+      set spef $::env(MEASURE_SPEF)
+      if {[catch {read_spef $spef} message]} {
+        error "measure: $label: read_spef stopped on $spef ($message)"
+      }
+
+      # Hold the extraction to the layout
+      # A net with a load and no parasitics would be timed as a bare pin, so a SPEF of another layout,
+      # or one cut short, fails here rather than giving early arrivals.
+      sta::redirect_string_begin
+      report_parasitic_annotation -report_unannotated
+      set annotation [sta::redirect_string_end]
+      # Take the drivers alone: the report lists a partly annotated driver's bare loads under it, indented twice.
+      set bare {}
+      foreach line [split $annotation \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name] || [string match "  *" $line]} {
+          continue
+        }
+        set pin [get_pins -quiet $name]
+        set loads 1
+        if {$pin ne ""} {
+          set net [get_nets -quiet -of_objects $pin]
+          if {$net ne ""} {
+            set loads [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+            incr loads [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]
+          }
+        } else {
+          set bterm [$block findBTerm $name]
+          if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
+            set loads [llength [[$bterm getNet] getITerms]]
+          }
+        }
+        if {$loads > 0} {
+          lappend bare $name
+        }
+      }
+      set connected 0
+      foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] >= 2} {
+          incr connected
+        }
+      }
+      if {[llength $bare] > 0} {
+        set examples [join [lrange $bare 0 2] ", "]
+        error [format "measure: %s: %s leaves %d of %d connected nets with loads unannotated (%s), %s" \
+          $label $spef [llength $bare] $connected $examples "so it is not this layout's extraction"]
+      }
+      puts [format "measure: %s: every loaded net of the %d connected ones is annotated from %s" $label $connected $spef]
+    } else {
+      source $::env(MEASURE_PARASITICS)
+      estimate_parasitics -placement
+    }
 
     # Take off the derates for on-chip variation, since insertion delay is a nominal figure
     unset_timing_derate
@@ -161,9 +214,11 @@ switch $::env(MEASURE_TASK) {
       if {[info exists macro_early($clock)]} {
         puts [format "measure: %s: macro clock pins from %.1f ps at %s to %.1f ps at %s" $clock \
           {*}$macro_early($clock) {*}$macro_late($clock)]
+        figure macro_earliest_${domain}_$label [format %.1f [lindex $macro_early($clock) 0]]
+        figure macro_latest_${domain}_$label [format %.1f [lindex $macro_late($clock) 0]]
       }
-      figure insertion_$domain [format %.1f $insertion]
-      figure skew_$domain [format %.1f [expr {$late - $early}]]
+      figure insertion_${domain}_$label [format %.1f $insertion]
+      figure skew_${domain}_$label [format %.1f [expr {$late - $early}]]
     }
   }
 
