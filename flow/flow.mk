@@ -19,7 +19,7 @@ flow_place     = $(addprefix $(flow_dir)/,scan_stitch.tcl ties.tcl stage_report.
 flow_cts       = $(addprefix $(flow_dir)/,config_route.mk clock_tree.tcl cts_prepare.tcl cts.tcl scan_leaves.tcl shift_hold.tcl report.tcl)
 flow_grt       = $(addprefix $(flow_dir)/,global_route.tcl global_route_report.tcl shift_hold.tcl report.tcl)
 flow_route     = $(addprefix $(flow_dir)/,fill.tcl stage_report.tcl)
-flow_final     = $(addprefix $(flow_dir)/,final.tcl final_report.tcl report.tcl)
+flow_final     = $(addprefix $(flow_dir)/,final.tcl final_report.tcl extract.tcl report.tcl)
 
 # Bar the platform's cells, the clock gates and DFFHQx4, which has no scan twin
 # The platform sets its own list, so the flow's list goes on make's command line.

@@ -78,3 +78,39 @@ parasitics-compare-bad:
 	  > $(PARASITICS_BUILD)_bad/cut.log
 	grep -q '^parasitics: FAIL, .*cut/signoff/func_SS.tsv has no worst setup' $(PARASITICS_BUILD)_bad/cut.log
 	@echo "parasitics: every bad input failed, as it must"
+
+# Setup slack of sign-off's 100 worst endpoints at SS in func mode on the flow's global-route estimate
+# and on sign-off's parasitics, both timed on the global-routed database by the layout tool
+# Design changes are judged at global route, and this shows how far that estimate stands from sign-off.
+GRT_DB       ?= $(WORST_FLOW)/5_1_grt.odb
+GRT_LAYER_RC ?= flow/parasitics.tcl
+GRT_ROOT     ?= $(CURDIR)
+GRT_BUILD    ?= build/grt_compare
+grt_compare = $(WORST_PYTHON) $(WORST_DIR)/grt_compare.py --macros $(WORST_MACROS) --platform $(WORST_PLATFORM) \
+  --layout-tool $(LAYOUT_EXE) --timeout $(WORST_TIMEOUT) --layer-rc $(GRT_LAYER_RC) --root $(GRT_ROOT)
+
+.PHONY: grt-compare grt-compare-bad
+
+grt-compare:
+	mkdir -p $(GRT_BUILD)
+	$(grt_compare) --grt-db $(GRT_DB) --signoff $(WORST_SIGNOFF) --out $(GRT_BUILD) > $(GRT_BUILD).log; \
+	  status=$$?; cat $(GRT_BUILD).log; test $$status -eq 0
+
+# See the comparison fail on a missing database, on a DEF given as the database, and on
+# sign-off's timing table cut in half
+grt-compare-bad:
+	rm -rf $(GRT_BUILD)_bad
+	mkdir -p $(GRT_BUILD)_bad/cut/timing/func/SS
+	! $(grt_compare) --grt-db $(GRT_BUILD)_bad/none.odb --signoff $(WORST_SIGNOFF) --out $(GRT_BUILD)_bad/none \
+	  > $(GRT_BUILD)_bad/none.log
+	grep -q '^grt_compare: FAIL, missing .*none.odb$$' $(GRT_BUILD)_bad/none.log
+	! $(grt_compare) --grt-db $(WORST_FLOW)/6_final.def --signoff $(WORST_SIGNOFF) --out $(GRT_BUILD)_bad/def \
+	  > $(GRT_BUILD)_bad/def.log
+	grep -q '^grt_compare: FAIL, the estimate session: ' $(GRT_BUILD)_bad/def.log
+	ln -s $(abspath $(WORST_SIGNOFF))/parasitics $(GRT_BUILD)_bad/cut/parasitics
+	table=$(WORST_SIGNOFF)/timing/func/SS/sta.tsv; \
+	  head -n $$(($$(wc -l < $$table) / 2)) $$table > $(GRT_BUILD)_bad/cut/timing/func/SS/sta.tsv
+	! $(grt_compare) --grt-db $(GRT_DB) --signoff $(GRT_BUILD)_bad/cut --out $(GRT_BUILD)_bad/cut/out \
+	  > $(GRT_BUILD)_bad/cut.log
+	grep -q '^grt_compare: FAIL, .*cut/timing/func/SS/sta.tsv has no end line$$' $(GRT_BUILD)_bad/cut.log
+	@echo "grt_compare: every bad input failed, as it must"
