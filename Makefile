@@ -136,32 +136,37 @@ $(FLOW_BUILD)/%.odb: FLOW_MAKE += -j 1
 function mutants coverage: SIGNOFF := nice -n 10 $(SIGNOFF)
 
 # Small pictures for the README and runs/, reduced to a few colours
-runs-pictures: $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/6_final.def
-	for stage in $(FLOW_BUILD)/3_place:placement $(FLOW_BUILD)/6_final:layout; do \
+# The routed layout is the ECO stage's.
+runs-pictures: $(FLOW_BUILD)/3_place.def $(ROUTED_FLOW)/6_final.def
+	for stage in $(FLOW_BUILD)/3_place:placement $(ROUTED_FLOW)/6_final:layout; do \
 	  PICTURE_LEFS='$(flow_lefs)' PICTURE_DEF=$${stage%%:*}.def PICTURE_PNG=build/$${stage#*:}.png \
 	    PICTURE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > build/$${stage#*:}.log 2>&1 || exit 1; \
 	  convert build/$${stage#*:}.png -colors 16 runs/$${stage#*:}.png; \
 	done
 
-# The whole sign-off run on the routed design, then the own checks on the routed netlist and the hand-off views
+# The ECO stage's repair of the routed design, the whole sign-off run on its result,
+# then the own checks on the routed netlist and the hand-off views
 # Every step runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 ROUTED_CELLS = $(abspath $(CELL_FILES))
 signoff: macro-libs peak-share-cases final
+	$(MAKE) --no-print-directory eco
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/vologda_cfo_1g4 || status=1; \
 	rm -f $(SCAN_NETLIST); \
-	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(FLOW_BUILD)/6_final.def SCAN_BUILD=build/scan_final || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(ROUTED_FLOW)/6_final.def SCAN_BUILD=build/scan_final || status=1; \
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(abspath $(SCAN_NETLIST)) CELL_MODELS='$(ROUTED_CELLS)' || status=1; \
 	$(MAKE) --no-print-directory pulses PULSES_NETLIST=$(abspath $(SCAN_NETLIST)) CELL_MODELS='$(ROUTED_CELLS)' || status=1; \
-	$(MAKE) --no-print-directory measure MEASURE_DEF=$(FLOW_BUILD)/6_final.def MEASURE_SPEF=build/signoff/vologda_cfo_1g4/parasitics || status=1; \
+	$(MAKE) --no-print-directory measure MEASURE_DEF=$(ROUTED_FLOW)/6_final.def MEASURE_ROUTED_DEF=$(ROUTED_FLOW)/6_final.def \
+	  MEASURE_SPEF=build/signoff/vologda_cfo_1g4/parasitics || status=1; \
 	$(MAKE) --no-print-directory port-slack || status=1; \
-	$(MAKE) --no-print-directory worst-paths worst-paths-bad WORST_JOBS=6 || status=1; \
+	$(MAKE) --no-print-directory worst-paths worst-paths-bad WORST_FLOW=$(ROUTED_FLOW) WORST_JOBS=6 || status=1; \
 	$(MAKE) --no-print-directory power-breakdown power-breakdown-bad || status=1; \
-	$(MAKE) --no-print-directory buffer-classes || status=1; \
+	$(MAKE) --no-print-directory buffer-classes BUFFER_NETLIST=$(ROUTED_FLOW)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory refine-mutants || status=1; \
 	$(MAKE) --no-print-directory eco-proof eco-proof-bad || status=1; \
+	$(MAKE) --no-print-directory eco-leaf-rule eco-leaf-rule-bad ECO_LEAF_DB=$(ROUTED_FLOW)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory handoff handoff-bad || status=1; \
 	rm -f $(SCAN_NETLIST); \
 	exit $$status

@@ -1,6 +1,9 @@
 # ECO on the routed database of the flow
 
 ECO_BUILD   ?= build/eco
+
+# The routed design that sign-off and the own checks take
+ROUTED_FLOW  = $(ECO_BUILD)/flow
 ECO_THREADS ?= 8
 
 eco_build   := $(abspath $(ECO_BUILD))
@@ -15,17 +18,19 @@ eco_rtl      = $(subst rtl/,$(eco_src)/rtl/,$(FLOW_RTL))
 eco_liberty  = $(foreach lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SS_*.lib*),$(if $(findstring SRAM,$(lib))$(findstring FAKE,$(lib)),,$(lib))) $(MACRO_LIBS)
 
 # Timing margins of the repair (ps)
-# Repair aims 10 ps past zero, because the nets that the stage changes are timed on
-# their global routes until the final step extracts them.
+# Repair aims 10 ps past zero in setup, because the nets that the stage changes are
+# timed on their global routes until the final step extracts them. Hold aims at 16 ps,
+# the flow's own margin, because on the 714 ps trial sign-off read the scan inputs'
+# hold at FF 6 ps below this stage's timer on the same SPEF (+7.1 against +13.0 ps).
 ECO_SETUP_MARGIN ?= 10
-ECO_HOLD_MARGIN  ?= 10
+ECO_HOLD_MARGIN  ?= 16
 
 # Parasitics of the start layout
 # ECO_SPEF names a folder with SS.spef and FF.spef (sign-off's parasitics folder,
 # build/signoff/NAME/parasitics), one SPEF for both corners, two SPEFs (SS, then FF),
 # or "flow" for the flow's own final extraction. Left empty, the stage times on the
 # global routes.
-ECO_SPEF ?=
+ECO_SPEF ?= flow
 eco_spef = $(strip $(if $(filter flow,$(ECO_SPEF)),$(flow_results)/6_final.spef,$(if \
   $(wildcard $(ECO_SPEF)/SS.spef),$(ECO_SPEF)/SS.spef $(ECO_SPEF)/FF.spef,$(ECO_SPEF))))
 

@@ -1,8 +1,8 @@
 # Hand-off views of the routed block
 
-# The views come from the routed database of the flow.
+# The views come from the ECO stage's routed database.
 HANDOFF_BUILD   ?= build/handoff
-HANDOFF_FLOW    ?= $(FLOW_BUILD)
+HANDOFF_FLOW    ?= $(ROUTED_FLOW)
 HANDOFF_THREADS ?= 4
 HANDOFF_PYTHON  ?= python3
 HANDOFF_STA     ?= sta
@@ -17,7 +17,8 @@ handoff_out      = $(HANDOFF_BUILD)/vologda_cfo
 handoff_work     = $(HANDOFF_BUILD)/work
 handoff_corners := SS TT FF
 handoff_modes   := func shift capture
-handoff_rules    = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+# The routed design's SPEF from the final step, which OpenROAD's extractor writes as sign-off's does
+handoff_routed_spef = $(HANDOFF_FLOW)/orfs/results/asap7/vologda_cfo/base/6_final.spef
 handoff_models   = $(foreach corner,$(handoff_corners),$(handoff_out)_$(corner).lib)
 handoff_spefs    = $(foreach corner,$(handoff_corners),$(handoff_out)_$(corner).spef)
 handoff_sdcs     = $(foreach mode,$(handoff_modes),$(handoff_out)_$(mode).sdc)
@@ -120,9 +121,9 @@ $(handoff_work)/constraints/%.sdc: constraints/%.sdc
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	! grep -n set_driving_cell $@
 
-# Extract and write the timing model of one corner
-$(handoff_out)_%.lib $(handoff_out)_%.spef: $(HANDOFF_FLOW)/6_final.odb $(handoff_script) $(handoff_model_sdc) $(handoff_macro_libs)
-	$(call handoff_run,corner,corner_$*,HANDOFF_LIBS='$(call handoff_libs,$*)' HANDOFF_RULES=$(handoff_rules) \
+# Take the routed SPEF and write the timing model of one corner
+$(handoff_out)_%.lib $(handoff_out)_%.spef: $(HANDOFF_FLOW)/6_final.odb $(handoff_routed_spef) $(handoff_script) $(handoff_model_sdc) $(handoff_macro_libs)
+	$(call handoff_run,corner,corner_$*,HANDOFF_LIBS='$(call handoff_libs,$*)' HANDOFF_ROUTED_SPEF=$(handoff_routed_spef) \
 	  HANDOFF_SDC=$(handoff_work)/constraints/vologda_cfo.sdc HANDOFF_LIBRARY=vologda_cfo_$* \
 	  HANDOFF_LIB=$(handoff_out)_$*.lib HANDOFF_SPEF=$(handoff_out)_$*.spef)
 

@@ -18,11 +18,10 @@ switch $::env(HANDOFF_STEP) {
       read_liberty $lib
     }
 
-    # Extract the routed wires
+    # Take the routed wires from the final step's extraction
+    # The layout tool's own extractor gives about 11% more capacitance than sign-off's.
     # The kit's rules hold one model, so the three corners get the same parasitics.
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
-    write_spef $::env(HANDOFF_SPEF)
+    file copy -force $::env(HANDOFF_ROUTED_SPEF) $::env(HANDOFF_SPEF)
     read_spef $::env(HANDOFF_SPEF)
     puts "handoff: wrote $::env(HANDOFF_SPEF)"
 

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/vologda_cfo.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "build/eco/flow/6_final.def"
+gds = "build/eco/flow/6_final.gds"
 
 # Word-aligned register map
 [[allow]]
