@@ -12,7 +12,7 @@ the line, and the derotator turns every symbol of both polarizations back by
 its own phase. The burst leaves on the east edge in the same format, a fixed
 number of clk_dsp cycles after it entered.
 
-The block is one flat level in ASAP7 at 1.25 GHz, with 11 SRAM macros and
+The block is one flat level in ASAP7 at 1.4 GHz (release 1.3; 1.25 GHz up to release 1.2), with 11 SRAM macros and
 about 64,000 routed instances (see Size). N is the top parameter ``FFT_POINTS`` (64, 128 or 256),
 set to 64 after the first synthesis (see Size). The line terminal instantiates
 the block four times, once per upstream wavelength. You find the ports,
@@ -1294,6 +1294,258 @@ times the estimate. Standard-cell area grows by about 100 um2, to about
 about 62,500 of 63,000. The free area next to the peak search and the register
 file is 39% and 46% of their 50 um windows in release 1.1 (row fill), so the
 patch is placed within 11 um of its start.
+
+Release 1.3: the 1.4 GHz grade
+------------------------------
+
+Release 1.3 is the block's faster speed grade. Both fast clocks run at 714 ps
+(1.40 GHz) with release 1.2's function, registers, reset behaviour and
+peak-share test. The outline (216.108 by 112.320 um), the pin places and the
+pin order are release 1.2's, so the block drops into the same chip floorplan.
+The locked limits of the grade are those of release 1.2 but for the period and
+the macros' power estimates, which scale with the access rate to 2.8 mW per
+delay-line macro and 1.12 mW per bin macro. The SDC sets 714 ps exactly,
+because the limit is the longest period allowed and 1/1.4 GHz is 714.29 ps.
+Release 1.3 is a new implementation from the RTL, not an ECO.
+
+Deficit
+~~~~~~~
+
+Release 1.2's routed layout, timed at 714 ps with its sign-off SPEF and the
+new constraints, misses setup on 572 endpoints by up to 50.3 ps at SS, and
+811 endpoints lie below +15 ps. Every fast-clock path loses the 86 ps between
+the periods and nothing else, and hold does not move.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 10 10 16 16
+
+   * - Path class
+     - Worst setup at 714 ps
+     - Below 0
+     - Below +15 ps
+     - Logic depth of the worst
+     - Worst at 800 ps
+   * - FFT butterfly and rotator
+     - -50.3 ps
+     - 209
+     - 289
+     - 14
+     - +35.7 ps
+   * - Peak search with the share test
+     - -47.5 ps
+     - 100
+     - 142
+     - 13
+     - +38.5 ps
+   * - Refinement multiply
+     - -46.5 ps
+     - 30
+     - 43
+     - 14
+     - +39.5 ps
+   * - Derotator multiply
+     - -44.5 ps
+     - 160
+     - 221
+     - 19
+     - +41.5 ps
+   * - Fourth power and head buffer
+     - -44.4 ps
+     - 61
+     - 90
+     - 16
+     - +41.6 ps
+   * - Phasor fanout into the multiplies
+     - -38.5 ps
+     - 8
+     - 18
+     - 16
+     - +47.5 ps
+   * - Estimator control, burst table, ingress
+     - -20.8 ps
+     - 4
+     - 4
+     - 12
+     - +65.2 ps
+   * - Delay-line read side
+     - +0.4 ps
+     - 0
+     - 4
+     - 11
+     - +86.4 ps
+   * - Macro reads and writes
+     - +147.7 ps
+     - 0
+     - 0
+     - 3
+     - +233.7 ps
+   * - Crossings' bounds
+     - +127.1 ps
+     - 0
+     - 0
+     - 7
+     - +213.1 ps
+   * - West inputs (adc_*)
+     - +80.8 ps
+     - 0
+     - 0
+     - 2
+     - +166.8 ps
+   * - East outputs (dsp_*)
+     - +74.2 ps
+     - 0
+     - 0
+     - 2
+     - +160.2 ps
+   * - Register port (cfg_*)
+     - +4,739 ps
+     - 0
+     - 0
+     - 14
+     - +4,739 ps
+   * - Scan links (shift)
+     - +4,802 ps
+     - 0
+     - 0
+     - 3
+     - +4,802 ps
+
+The share test itself keeps +52.6 ps. Its class fails only in the squaring
+multiplies of the bin powers. In the phasor class the broadcast to the lanes
+keeps +343 ps, and the misses are the phasor lane's value into the derotator's
+multiply and the 20-bit phase accumulator (-34.3 ps).
+
+Fixes
+~~~~~
+
+The misses are in carry-save multiplies and adders that release 1.2's
+synthesis mapped for 800 ps and its repair then sized for 800 ps. Synthesis
+at 714 ps maps them for the new period, and the flow's repair after the clock
+tree and on the global routes sizes and buffers what remains. A trial
+implementation of release 1.2's RTL at 714 ps, with release 1.2's flow,
+settled the choice before any RTL change. It reached -19.7 ps at placement,
+on the east output dsp_start before its port buffer was sized, and -11.2 ps on
+the FFT's first rotator, and +25.6 ps after the clock tree by the flow's
+estimate. Sign-off on the routed trial read +47.5 ps of setup at SS. No class
+therefore calls for a pipeline stage, a shorter adder, a region or a floorplan
+change, and the RTL stays release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Path class
+     - Fix
+     - Cost
+   * - FFT, peak search, refinement, derotator, fourth power, phasor
+     - Synthesis at 714 ps, then sizing and buffering by the flow's repair
+     - No cycle or register. Cells and power as given below
+   * - Estimator control, read side
+     - The same
+     - None beyond it
+   * - Macros, crossings, ports, register port, scan
+     - None, with at least 74 ps left
+     - None
+
+Power
+~~~~~
+
+The trial showed the cost of that repair. Under the workload it drew 60.8 mW
+against the budget of 59.0 mW, where release 1.2's routed layout, run at 714
+ps with the same workload, draws 58.5 mW (sign-off's power check on release
+1.2's ECO layout with this grade's limits). The excess came from three habits
+of the repair, each read from sign-off's power tables by cell:
+
+* It swapped the threshold of 25,000 cells after the clock tree and on the
+  global routes, because a swap costs no area. SLVT rose from 13% of the
+  synthesized cells to 20%, and an SLVT cell has about 8% more input
+  capacitance than its RVT twin.
+* It upsized 1,400 scan flip-flops to x2, x3 and x4, which take 1.5 to 3 uW
+  each under the workload against 1.1 uW for x1. Buffering a flip-flop's
+  loads costs less.
+* The tree builder met its own slew aim of 37.5 ps at the registers with 300
+  leaf buffers in clk_adc and 100 in clk_dsp, where release 1.2's tree ended at
+  43 to 45 ps with 230 and 60.
+
+Release 1.3's flow therefore keeps the thresholds that synthesis chose,
+repairs by sizing and buffering alone, bars the x3 and x4 scan flip-flops from
+repair, gives setup slack beyond the repair margin back for area and power,
+and has the tree aim at 45 ps at the registers. Power recovery after the
+global route was also tried and gained nothing, because the sizes below the
+flow's smallest cells are barred.
+
+Latency and the estimate
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+No stage is added, so the latency stays 390 clk_dsp cycles (391 after a late
+synchronizer sample), within 392 and a spread of 1, and every budget of
+section Pipeline and budgets keeps its cycle count. ``EST_LATENCY`` stays 114
+clk_adc cycles at N = 64, 246 cycles inside the 360-cycle bound, which is
+175.6 ns at 714 ps. The burst table's rule of 10 cycles between a
+descriptor's write and the read that takes it is counted in cycles of the
+reading clock and holds at any common period. A burst every 256 cycles still
+meets ``ACCEPT_SPACING``, whose figures are in cycles.
+
+Crossings
+~~~~~~~~~
+
+Each crossing's ``set_max_delay`` bound is one destination period, now 714 ps.
+The tightest, a status snapshot's select into clk_cfg's capture register (it
+is bounded by one fast period on the way in), kept +127.1 ps on release 1.2's
+layout at the new bound. The handshakes count synchronizer stages, so their
+cycle counts stay, and their times shrink by 11%.
+
+Clocks
+~~~~~~
+
+The clock structure of section Clocking stays, with the trunks and the
+controllers' gate and mux of release 1.2. On the routed trial, with sign-off's
+parasitics, clk_adc's latest register arrives 274.0 ps after its pin at SS and
+clk_dsp's 211.0 ps, against the limit of 350 ps and the aim of 320 ps, and the
+register skew is 18.4 and 16.5 ps against 80 ps. The 5% OCV derate costs
+only on the part of the clock that the launching and capturing registers do
+not share. On the trial's worst setup path, in the fourth power, the two part
+after the tree's third level, 220 ps from the pin, and the timer credits back
+the 34.2 ps that the derate puts on the shared part. The unshared leaves are
+about 40 ps long, so the derate costs about 4 ps there, the same share of the
+cycle as at 800 ps. The macro clock pins keep their early offset of section
+Macro hold.
+
+Size, power and thresholds
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.2
+     - Trial at 714 ps
+     - Limit or aim
+   * - Synthesized cells
+     - 58,117
+     - 60,444
+     - 
+   * - Routed instances
+     - 62,492
+     - 65,456
+     - 67,000
+   * - Standard-cell area
+     - 9,689.8 um2
+     - 10,058 um2
+     - 
+   * - SLVT share of the cells
+     - 6.65%
+     - 20.1%
+     - 28%
+   * - Power under the workload
+     - 52.5 mW
+     - 60.8 mW
+     - 59.0 mW
+
+The outline stays, so utilization rises with the cell area. The static IR
+drop scales with the power and stays near 1.3% of the 3% limit.
 
 Changes since the plan review
 -----------------------------
