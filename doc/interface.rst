@@ -8,6 +8,11 @@ cycles later. A register port on the south edge sets the controls and reads the
 status. The top module is ``vologda_cfo``. Its one parameter, ``FFT_POINTS``
 (written N below), is 64, 128 or 256 and defaults to 64.
 
+Release 1.3, which this document describes, is the 1.4 GHz grade. It runs both
+fast clocks at up to 1.4 GHz, so at its full clock it serves 11.2 GBd, where
+releases 1.0 to 1.2 ran them at 1.25 GHz for 10 GBd. Every figure counted in
+cycles or in turns per symbol is the same at both rates.
+
 This document gives everything you can observe at the ports, so that you can
 build a checker from it. How the block is built is described in the Vologda-CFO
 specification.
@@ -28,7 +33,7 @@ Ports
      - in
      - 1
      -
-     - Input-side clock, 1.25 GHz (10 GBd / 8)
+     - Input-side clock, up to 1.4 GHz (11.2 GBd / 8)
    * - ``rst_adc_n``
      - in
      - 1
@@ -58,7 +63,8 @@ Ports
      - in
      - 1
      -
-     - Output-side clock, 1.25 GHz, same reference as clk_adc, unknown phase
+     - Output-side clock, same frequency and reference as clk_adc, unknown
+       phase
    * - ``rst_dsp_n``
      - in
      - 1
@@ -667,8 +673,9 @@ snapshot edge.
 
 The snapshot therefore falls in a window from 2 to 4 fast-clock cycles after
 the registering edge, which comes one clk_cfg cycle after the edge that first
-samples ``cfg_req`` = 1. At the nominal clocks the window lies 11.6 to 13.2 ns
-after that first edge. While the domain runs, a change of the register reaches
+samples ``cfg_req`` = 1. With clk_cfg at 100 MHz and the fast clocks at
+1.4 GHz, the window lies 11.43 to 12.86 ns after that first edge (11.6 to
+13.2 ns at 1.25 GHz). While the domain runs, a change of the register reaches
 the read as follows.
 
 .. list-table::

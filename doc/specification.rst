@@ -12,12 +12,15 @@ the line, and the derotator turns every symbol of both polarizations back by
 its own phase. The burst leaves on the east edge in the same format, a fixed
 number of clk_dsp cycles after it entered.
 
-The block is one flat level in ASAP7 at 1.4 GHz (release 1.3; 1.25 GHz up to release 1.2), with 11 SRAM macros and
-about 64,000 routed instances (see Size). N is the top parameter ``FFT_POINTS`` (64, 128 or 256),
-set to 64 after the first synthesis (see Size). The line terminal instantiates
-the block four times, once per upstream wavelength. You find the ports,
-registers and exact arithmetic in the Vologda-CFO interface, and the chip-level
-view in the Vologda-CFO integration notes.
+The block is one flat level in ASAP7, with 11 SRAM macros and about 64,000
+routed instances (see Size). Release 1.3 runs both fast clocks at 1.4 GHz, so
+at its full clock it serves 11.2 GBd, where releases 1.0 to 1.2 ran them at
+1.25 GHz for 10 GBd. Every figure counted in cycles or in turns per symbol is
+the same at both rates. N is the top parameter ``FFT_POINTS`` (64, 128 or
+256), set to 64 after the first synthesis (see Size). The line terminal
+instantiates the block four times, once per upstream wavelength. You find the
+ports, registers and exact arithmetic in the Vologda-CFO interface, and the
+chip-level view in the Vologda-CFO integration notes.
 
 Units and data flow
 -------------------
@@ -140,12 +143,12 @@ Clocks, resets and modes
      - Pin
      - Clocks
    * - clk_adc
-     - 0.8 ns
+     - 0.714 ns
      - west, mid edge
      - ingress, estimator, macro write ports, write side of the ring and
        burst table
    * - clk_dsp
-     - 0.8 ns
+     - 0.714 ns
      - east, mid edge
      - macro read ports, read side, phasor generator, derotator
    * - clk_cfg
@@ -332,10 +335,10 @@ Pointer distance
 The macro reads an entry on the clk_dsp edge after the read address reaches it.
 The next write to that entry comes on edge A385, so the read precedes it by 4
 to 5 cycles, or 3 to 4 after a late synchronizer sample, depending on the
-clk_dsp phase. At least 3 cycles (2.4 ns) therefore separate the read of an entry from
-its next write. The side ring is read at the same address and shares the
-margin. D is as large as this margin and the latency limit allow, because every
-cycle of it is time for the estimator.
+clk_dsp phase. At least 3 cycles (2.14 ns) therefore separate the read of an
+entry from its next write. The side ring is read at the same address and shares
+the margin. D is as large as this margin and the latency limit allow, because
+every cycle of it is time for the estimator.
 
 Head window and estimator budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -432,6 +435,10 @@ you can add to the estimator's pipeline.
      - 1/256
      - 1/512
      - 1/1024
+   * - Bin spacing at 11.2 GBd
+     - 43.8 MHz
+     - 21.9 MHz
+     - 10.9 MHz
    * - Bin spacing at 10 GBd
      - 39.1 MHz
      - 19.5 MHz
@@ -445,13 +452,15 @@ Phase increment
 ~~~~~~~~~~~~~~~
 
 The increment is an 18-bit signed fraction of a turn per symbol with 20
-fraction bits, so its step is 2^-20 turn per symbol (9.5 kHz at 10 GBd). The
-FFT of the fourth power spans one turn per symbol, which is a quarter turn of
-the offset itself, so bin k with fractional offset d (in units of 2^-F bin,
-with F from the Vologda-CFO interface, section Arithmetic) gives
+fraction bits, so its step is 2^-20 turn per symbol (10.7 kHz at 11.2 GBd and
+9.5 kHz at 10 GBd). The FFT of the fourth power spans one turn per symbol,
+which is a quarter turn of the offset itself, so bin k with fractional offset
+d (in units of 2^-F bin, with F from the Vologda-CFO interface, section
+Arithmetic) gives
 (k + d 2^-F) / (4N) turns per symbol. Since 4N 2^F = 2^20 at every N, the
 increment is simply k 2^F + d. Wrapped to 18 bits, it covers -1/8 up to +1/8
-turn per symbol (plus or minus 1.25 GHz), the range of the method itself.
+turn per symbol (plus or minus 1.4 GHz at 11.2 GBd and 1.25 GHz at 10 GBd),
+the range of the method itself.
 
 The divider truncates d toward zero, so the increment is short of the
 interpolated value by less than one step. The phase accumulator wraps exactly,
@@ -465,12 +474,12 @@ Read path
 
 The plan expected the 192-bit read bus to be the tightest clk_dsp path. At SS
 the macro access is
-218 ps plus the 10% derate, which leaves about 510 ps of the 800 ps period,
+218 ps plus the 10% derate, which leaves about 424 ps of the 714 ps period,
 after the 24 ps setup uncertainty and a flip-flop setup time, for the wire
 and the 3:1 bank mux to the bank mux register. The mux and register of each
 slice therefore stand next to the pins of its three banks (see Floorplan). In
-the routed design the tightest clk_dsp paths are the derotator's multiplies
-instead, and the macro read paths keep far more slack
+the routed design of release 1.0 the tightest clk_dsp paths are the
+derotator's multiplies instead, and the macro read paths keep far more slack
 (runs/2026-12-22_worst_paths.rst).
 
 Size
@@ -502,9 +511,10 @@ Size
      - 2,996.2
 
 The first synthesis (commit 3383804, runs/2026-12-22_first_synthesis.rst)
-built the block at each FFT length, at the SS corner with LVT, RVT and SLVT
-cells and with every register kept, before scan replacement, port buffers,
-clock trees and hold repair. It gave these figures.
+built the block at each FFT length, at release 1.0's period of 800 ps and the
+SS corner, with LVT, RVT and SLVT cells and with every register kept, before
+scan replacement, port buffers, clock trees and hold repair. It gave these
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -755,11 +765,12 @@ The static drop must stay within 3% of each rail, which is 21 mV at the
 0.7 V typical supply. The block is one level, so the whole 3% is its own, and
 the drop in the bumps and package above it belongs to the chip.
 
-The plan estimates 45 to 65 mW of logic, and the macros add 24.5 mW (see
-Macro power). Over the core derived under Size that is 3.1 to 4.0 W/mm2, and
-more in the band of delay-line macros, which draw about 8.9 W/mm2 over their
-own area. The estimator is clock-gated between bursts, and sign-off takes its
-power figure from the workload run, so the gating is counted.
+The plan estimates 45 to 65 mW of logic at 1.25 GHz, and at that rate the
+macros add 24.5 mW (see Macro power). Over the core derived under Size that is
+3.1 to 4.0 W/mm2, and more in the band of delay-line macros, which draw about
+8.9 W/mm2 over their own area. The estimator is clock-gated between bursts,
+and sign-off takes its power figure from the workload run, so the gating is
+counted.
 
 Each rail's pads stand on a 40 um pitch, so a feed serves 1,600 um2, which at
 4.0 W/mm2 is about 6.4 mW, or 9.1 mA at 0.7 V. The grid may therefore have
@@ -774,7 +785,7 @@ output. Before the clock tree is built, one clock mux or clock gate drives
 each register clock net, so the estimate moves that net's switching power to
 its registers, where the tree's last buffers will stand. An activity of 0.4
 puts the logic at the upper end of the planned range, and the grid is judged
-there. These figures come from power runs 1 and 2
+there. These figures come from power runs 1 and 2 of release 1.0, at 1.25 GHz
 (runs/2026-12-22_power_placed_estimate.rst and
 runs/2026-12-22_power_m9_pitch.rst).
 
@@ -829,10 +840,10 @@ the workload's activity. For release 1.1 it read 1.10% (7.7 mV) on VDD, at
 the clk_dsp tree's root buffer at (161.8, 58.6) um, and 1.15% (8.0 mV) on VSS,
 at a repair buffer at (136.2, 21.6) um, so 1.85 points of the limit are left
 (runs/2026-12-23_release_1_1.rst). Release 1.0 read 1.02% and 1.24%. Like
-every figure above, these rest on the macro power estimates. Sign-off's power
-check read 52.3 mW on the workload run at the typical corner, of which
-24.7 mW are the macros and 27.7 mW the logic, so the logic draws less than
-half the 63.2 mW at which the grid was judged.
+every figure above, these rest on the macro power estimates. In release 1.1,
+sign-off's power check read 52.3 mW on the workload run at the typical corner,
+of which 24.7 mW are the macros and 27.7 mW the logic, so the logic draws less
+than half the 63.2 mW at which the grid was judged.
 
 Macro power
 ~~~~~~~~~~~
@@ -846,25 +857,28 @@ Macro power
      - Count
      - Total (mW)
    * - fakeregfile_128x64
-     - 2.5
+     - 2.8
      - 9
-     - 22.5
+     - 25.2
    * - fakeregfile_64x64
-     - 1.0
+     - 1.12
      - 2
-     - 2.0
+     - 2.24
    * - All macros
      -
      - 11
-     - 24.5
+     - 27.44
 
-The macros have no characterized power, so these are estimates. Their Liberty
+The macros have no characterized power, so these are estimates. The
+requirements give 2.5 and 1.0 mW a macro at 1.25 GHz (24.5 mW in all), and the
+1.4 GHz grade scales them by 1.4/1.25 for its access rate. The macros' Liberty
 files carry a placeholder energy on every clock edge, which would count each
-delay-line macro at about 6.9 mW on top of the estimate. Sign-off therefore
-reads a run-time copy of each macro Liberty with the power groups removed,
-with the timing left as it is, and the estimates above stand alone. The copies
-are written by ``scripts/macro_liberty.py`` (``make macro-libs``), which
-fails on a file that has no power group to remove.
+delay-line macro at about 7.7 mW at 1.4 GHz (6.9 mW at 1.25 GHz) on top of the
+estimate. Sign-off therefore reads a run-time copy of each macro Liberty with
+the power groups removed, with the timing left as it is, and the estimates
+above stand alone. The copies are written by ``scripts/macro_liberty.py``
+(``make macro-libs``), which fails on a file that has no power group to
+remove.
 
 Clocking
 --------
@@ -976,11 +990,11 @@ where nothing of its group loads costs power but never changes a value.
      - 32
      - ``rst``, or a start word
 
-All gated groups are on clk_adc. A trial that also gated ``DSP_BURSTS``,
-``DSP_SLIPS`` and the phasor step on clk_dsp (50 flip-flops, about 0.07 mW)
-led the tree builder to balance the whole clk_dsp tree against those three
-gates, which took its buffers from about 60 to between 110 and 140 and its
-insertion delay from 240 to 272 ps, for about 0.8 mW more clock power
+All gated groups are on clk_adc. A trial in release 1.1 that also gated
+``DSP_BURSTS``, ``DSP_SLIPS`` and the phasor step on clk_dsp (50 flip-flops,
+about 0.07 mW) led the tree builder to balance the whole clk_dsp tree against
+those three gates, which took its buffers from about 60 to between 110 and 140
+and its insertion delay from 240 to 272 ps, for about 0.8 mW more clock power
 (runs/2026-12-23_release_1_1.rst). clk_dsp therefore has no new gate.
 
 The four descriptors share one gate, because sign-off's register check reads an
