@@ -34,6 +34,8 @@ tools-check:
 
 # Layout tool's own options and settings
 # The tree builder bounds all skew at 30 ps and builds no inverters, so that the flow
-# can hang the macro clock pins on buffers of the tree.
-LAYOUT_CTS_ARGS ?= -no_inverters -max_skew 30
+# can hang the macro clock pins on buffers of the tree. It aims at 45 ps of slew at the
+# registers, which release 1.2's tree reached, where its own aim of 37.5 ps took 110
+# more leaf buffers at 714 ps.
+LAYOUT_CTS_ARGS ?= -no_inverters -max_skew 30 -max_slew 45
 LAYOUT_SETTINGS  = $(abspath $(TOOLS_DIR)/layout_settings.tcl)
