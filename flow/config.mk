@@ -33,6 +33,10 @@ export CORE_UTILIZATION  = 54
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN       = 2.16
 export FLOOR_UTILIZATION = 0.54
+# Utilization at global placement that the floorplan check holds
+# Release 1.3 keeps the outline that release 1.0's netlist filled at 54%, and the
+# netlist synthesized for 714 ps fills 56.5% of it.
+export FLOOR_PLACED_UTILIZATION = 0.565
 # Release 1.0's core and delay-line column, which the chip's floorplan holds
 export FLOOR_CORE_SIZE   = 211.788 108.000
 export FLOOR_DELAY_X     = 73.710

@@ -13,16 +13,22 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts.tcl
 # Clock the macros this much before the mean of their branch's registers at SS (ps).
 export MACRO_CLOCK_OFFSET     = 30
-# Sign-off read input hold at FF about 7 ps worse than the routed flow, and with the
-# kit's hold cells the repair lands close to its margin (+5.7 ps at FF in shift at 12).
-export HOLD_SLACK_MARGIN      = 16
+# Hold is repaired 12 ps past zero, the aim of 8 ps at FF and 4 ps for routing. The
+# ECO stage then tops up what sign-off's parasitics show under its own margin.
+export HOLD_SLACK_MARGIN      = 12
 export SETUP_SLACK_MARGIN     = 0
-# Repair setup after the clock tree with 20 ps to spare, because a rerun of repair and
-# routing moves single paths by up to 30 ps at SS and the flow's last report reads 5 to
-# 10 ps short of sign-off. The clock-tree and global-route hooks set SETUP_SLACK_MARGIN
-# from it, since the floorplan's own repair reads that variable too and would then size
+# Repair setup after the clock tree with 10 ps to spare, the aim at sign-off. The
+# global-route estimate reads sign-off's 100 worst endpoints 4.5 to 15 ps low, and the
+# final report now extracts as sign-off does. Slack beyond the margin goes back to
+# area and power. The clock-tree and global-route hooks set SETUP_SLACK_MARGIN from
+# it, since the floorplan's own repair reads that variable too and would then size
 # the core on upsized cells.
-export ROUTE_SETUP_MARGIN     = 20
+export ROUTE_SETUP_MARGIN     = 10
+# Repair by sizing and buffering, with the thresholds that synthesis chose
+# Repair otherwise trades setup for SLVT wherever that costs no area. At 714 ps it
+# swapped 25,000 cells after the tree and on the global routes, raising SLVT from 13%
+# to 20% of the cells, and SLVT cells carry 8% more input capacitance than RVT ones.
+export SKIP_VT_SWAP           = 1
 # Repair slew 10% inside the limit. The scan_en tree's inverters read up to 5% over
 # the 320 ps limit at SS with sign-off's parasitics when repaired to the limit itself.
 export SLEW_MARGIN            = 10

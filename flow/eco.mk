@@ -19,11 +19,10 @@ eco_liberty  = $(foreach lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_
 
 # Timing margins of the repair (ps)
 # Repair aims 10 ps past zero in setup, because the nets that the stage changes are
-# timed on their global routes until the final step extracts them. Hold aims at 16 ps,
-# the flow's own margin, because on the 714 ps trial sign-off read the scan inputs'
-# hold at FF 6 ps below this stage's timer on the same SPEF (+7.1 against +13.0 ps).
+# timed on their global routes until the final step extracts them. Hold aims at 12 ps,
+# the aim of 8 ps at FF and 4 ps for the changed nets' estimate.
 ECO_SETUP_MARGIN ?= 10
-ECO_HOLD_MARGIN  ?= 16
+ECO_HOLD_MARGIN  ?= 12
 
 # Parasitics of the start layout
 # ECO_SPEF names a folder with SS.spef and FF.spef (sign-off's parasitics folder,

@@ -175,3 +175,7 @@ set bin_y [expr {0.048 * floor(($core_uy - $bin_height) / 0.048 + 1e-6)}]
 foreach inst $bin_macros x [list $bin_lx [expr {$bin_lx + $macro_width + $channel}]] orient {MY R0} {
   place_fixed $inst $x $bin_y $orient
 }
+
+# Apply the layout tool's own settings before placement
+# They are kept in the database, so every later step follows them.
+source $::env(LAYOUT_SETTINGS)

@@ -22,8 +22,10 @@ flow_route     = $(addprefix $(flow_dir)/,fill.tcl stage_report.tcl)
 flow_final     = $(addprefix $(flow_dir)/,final.tcl final_report.tcl extract.tcl report.tcl)
 
 # Bar the platform's cells, the clock gates and DFFHQx4, which has no scan twin
-# The platform sets its own list, so the flow's list goes on make's command line.
-flow_dont_use := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+# The x3 and x4 scan flops are barred too: under the workload they take 1.5 to 3 uW
+# against 1.1 uW for x1, more than a buffer on their loads. The platform sets its
+# own list, so the flow's list goes on make's command line.
+flow_dont_use := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* SDFHx3_ASAP7* SDFHx4_ASAP7*
 
 # Run the stock flow on the layout tool
 # Its own synthesis never runs: the netlist and SDC stand in its results folder, and -o

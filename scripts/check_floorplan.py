@@ -183,7 +183,7 @@ def main():
                  f"core {core_width:.2f} x {core_height:.2f} um (ratio {ratio:.2f}), die {die_width:.2f} x {die_height:.2f} um")
 
     # Utilization of cells, taps and macros
-    target = float(settings.get("FLOOR_UTILIZATION", "nan")) * 100
+    target = float(settings.get("FLOOR_PLACED_UTILIZATION", settings.get("FLOOR_UTILIZATION", "nan"))) * 100
     area = sum(cells[part["master"]]["size"][0] * cells[part["master"]]["size"][1] for part in components.values())
     utilization = 100 * area / (core_width * core_height)
     check.report("utilization", abs(utilization - target) <= 1.5,

@@ -80,7 +80,8 @@ MEASURE_ROUTED_DEF ?= $(FLOW_BUILD)/6_final.def
 MEASURE_MACROS     ?= build/macros
 MEASURE_BAD_SPEF   ?= $(or $(MEASURE_SPEF),build/signoff/vologda_cfo_1g4/parasitics)
 # Options of measure.py can tighten a limit, for example --skew-max 60.
-MEASURE_LIMITS  ?=
+# The utilization target is the flow's FLOOR_PLACED_UTILIZATION.
+MEASURE_LIMITS  ?= --utilization-target 56.5
 MEASURE_RUN = $(CHECKS_PYTHON) $(CHECKS_DIR)/measure.py --platform $(CHECKS_PLATFORM) --macros $(MEASURE_MACROS) \
   --openroad $(CHECKS_OPENROAD) --threads $(CHECKS_THREADS) $(MEASURE_LIMITS)
 measure_spef = $(if $(MEASURE_SPEF),--routed-def $(MEASURE_ROUTED_DEF) \
