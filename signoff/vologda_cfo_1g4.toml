@@ -180,3 +180,8 @@ plusargs = [
   "+test=regs +cases=build/peak_share/cases",
   "+test=ratio_off +cases=build/peak_share/cases",
 ]
+
+# The grade's power budget, release 1.2's 52.5 mW scaled by 1.40/1.25
+[[goal]]
+figure = "power_mw"
+max = 59.0
