@@ -12,7 +12,12 @@ requirements and the changed plan alone and worked its cases by hand from the
 plan and the kit's Liberty, and D2 from the design work on them. E1 to E6 come
 from the review of the peak-share ECO of release 1.2 (Vologda-CFO
 specification, section Release 1.2: peak-share test), given the requirements
-and that plan alone, and D3 and D4 from the work on the ECO.
+and that plan alone, and D3 and D4 from the work on the ECO. H1 to H7 come
+from the review of release 1.3, the 1.4 GHz grade (Vologda-CFO specification,
+section Release 1.3: the 1.4 GHz grade), given the requirements, the locked
+limits and that plan, with the routed trial of release 1.2's RTL at 714 ps and
+its sign-off reports as evidence. The reviewer timed its cases in sessions of
+its own on copies of the trial's sign-off inputs.
 
 The last column names the test or run that covers each finding. A bench run is
 a run of the top-level testbench, named by its ``+test`` value, and a check is
@@ -355,6 +360,67 @@ a layout or power run.
      - serious
      - The stage escapes the brackets, as the start's registers have them.
      - Sign-off's parasitics check on the ECO layout.
+   * - H1
+     - Power stays over 59.0 mW. Taking back the trial's threshold swaps and
+       its x3 and x4 scan flip-flops on the trial's own netlist saves 0.85
+       mW, to 59.96 mW, and the trial's tree already has 211 and 59 leaf
+       buffers, so a slew aim saves at most about 0.65 mW.
+     - serious
+     - Each measure was run through the whole flow and sign-off's power check
+       instead of being estimated. The flow repairs without threshold swaps,
+       bars x3 and x4 scan flip-flops, gives slack beyond a 10 ps margin back
+       for power and aims the tree at 45 ps, which together reached 59.13 mW.
+       The 0.13 mW left is listed in signoff/pending after three attempts.
+     - Runs t1 to t12 of runs/2026-12-23_release_1_3.rst and sign-off's goal
+       ``power_mw`` in the clean-checkout run.
+   * - H2
+     - The trial's +47.5 ps of setup rests on the repairs that the plan bars.
+       With the threshold swaps and upsized flip-flops taken back, the
+       trial's netlist misses setup by 19.3 ps at 22 endpoints.
+     - serious
+     - The plan's settings were run from placement on, not applied to the
+       trial's netlist. Repair then sized and buffered the same paths to
+       +23.3 ps at the final report, with no RTL change.
+     - Run t12 and the clean-checkout run's slack check.
+   * - H3
+     - The trial fails sign-off's slew check: the port buffer of
+       ``scan_in[39]`` drives 228 um of wire to its chain's first flip-flop
+       (322.3 ps against 320 ps at SS).
+     - serious
+     - The ECO stage repairs slew on the final SPEF before sign-off.
+     - Sign-off's electrical check on the ECO stage's layout (run e7 and the
+       clean-checkout run).
+   * - H4
+     - Hold at FF reads +7.1 ps in shift at ``scan_in[14]``, under the +8 ps
+       aim, and falls further without the threshold swaps.
+     - minor
+     - Hold is repaired to 12 ps in the flow and topped up to 12 ps by the
+       ECO stage on the final SPEF.
+     - Sign-off's slack check, hold at FF in every mode.
+   * - H5
+     - The floorplan check and make measure hold utilization at global
+       placement to 54% within 1.5 points, and the grade's netlist fills
+       56.4% of the kept outline, so CI would fail.
+     - serious
+     - The specification gives 56.5% at the kept outline and both checks
+       hold it. The requirements' starting utilization of 54% no longer
+       holds at this outline, which the README lists as open.
+     - ``make check-floorplan`` in CI, ``make measure``.
+   * - H6
+     - The plan's "at least 74 ps left" on the ports is wrong: the trial's
+       east outputs keep +65.7 ps.
+     - minor
+     - The plan quotes each port group's slack from the routed run.
+     - ``make port-slack`` in the clean-checkout run.
+   * - H7
+     - Figures in the plan and the interface follow the old period or are
+       wrong: the snapshot window (11.6 to 13.2 ns, now 11.43 to 12.86 ns),
+       3 cycles as 2.4 ns, the read path's 510 ps, the clocks table, the
+       tree's leaf counts, the trial's instance count and IR drop, and the
+       direction of the tightest crossing.
+     - minor
+     - Each figure is given for 714 ps or from the run that measured it.
+     - The documents.
 
 With the head window counted in cycles (C1), the failing case of R2 cannot
 arise, because the head always completes N/8 cycles after its start word and
@@ -382,3 +448,16 @@ pointed out that four more clock pins on the clk_cfg leaf of the register file
 would cost the register port's hold at SS in shift, which the first ECO layout
 showed (-1.4 ps at ``cfg_wdata[2]``), so the stage hangs no more than four new
 registers on a leaf and keeps them off the leaves that clock port registers.
+
+The review of release 1.3 also worked these cases through its plan and found
+no fault in them: the latency of 390 cycles (391 after a late synchronizer
+sample); the estimate's readiness, whose result lands by clk_adc cycle 124 and
+must be stable from cycle 362, 238 cycles (169.9 ns) ahead; a burst every 256
+cycles and two accepted bursts 80 cycles apart; each crossing's bound at 714
+ps, the worst with +198.2 ps, and the burst table's ten cycles (7.14 ns)
+against one period of crossing delay; capture through the controllers, whose
+pin to mux output takes 85.7 and 83.1 ps of the 90 ps budget and whose enable
+reaches the gate while its clock is low; the macro paths, with +309.0 ps on
+the delay-line read into the bank mux register and +17.5 ps of macro input
+hold at FF; IR drop at 1.43% of 3%; 65,445 instances of 67,000 and SLVT within
+28%. All of these figures are from the trial.
