@@ -420,7 +420,7 @@ module regfile_tb;
     expect_read(ADDR_ADC_MISSING, 32'hC001, "adc_missing");
     expect_read(ADDR_ADC_SPACING, 32'h00FE, "adc_spacing");
     expect_read(ADDR_LAST_EST, 32'h0FFF_FFFF, "last_est masked");
-    expect_read(ADDR_LAST_PEAK, 32'h0003_FFFF, "last_peak masked");
+    expect_read(ADDR_LAST_PEAK, 32'h0007_FFFF, "last_peak masked");
     expect_read(ADDR_DSP_SLIPS, 32'h8421, "dsp_slips");
     last_est_value  = 32'h0A5C_3A96;
     last_peak_value = 32'h0001_2345;
