@@ -1459,7 +1459,8 @@ change, and the RTL stays release 1.2's.
      - The same
      - None beyond it
    * - Macros, crossings, ports, register port, scan
-     - None, with at least 74 ps left
+     - None, with at least 63 ps left (east outputs, +63.7 ps in the
+       signed-off run)
      - None
 
 Power
@@ -1478,9 +1479,9 @@ of the repair, each read from sign-off's power tables by cell:
 * It upsized 1,400 scan flip-flops to x2, x3 and x4, which take 1.5 to 3 uW
   each under the workload against 1.1 uW for x1. Buffering a flip-flop's
   loads costs less.
-* The tree builder met its own slew aim of 37.5 ps at the registers with 300
-  leaf buffers in clk_adc and 100 in clk_dsp, where release 1.2's tree ended at
-  43 to 45 ps with 230 and 60.
+* Without threshold swaps, the tree builder met its own slew aim of 37.5 ps at
+  the registers with up to 300 leaf buffers in clk_adc and 100 in clk_dsp,
+  where release 1.2's tree ended at 43 to 45 ps with 230 and 60.
 
 Release 1.3's flow therefore keeps the thresholds that synthesis chose,
 repairs by sizing and buffering alone, bars the x3 and x4 scan flip-flops from
@@ -1505,9 +1506,9 @@ Crossings
 ~~~~~~~~~
 
 Each crossing's ``set_max_delay`` bound is one destination period, now 714 ps.
-The tightest, a status snapshot's select into clk_cfg's capture register (it
-is bounded by one fast period on the way in), kept +127.1 ps on release 1.2's
-layout at the new bound. The handshakes count synchronizer stages, so their
+The tightest, clk_cfg's held register select into a fast domain's snapshot
+register, kept +127.1 ps on release 1.2's layout at the new bound and +198.2
+ps on the trial. The handshakes count synchronizer stages, so their
 cycle counts stay, and their times shrink by 11%.
 
 Clocks
@@ -1535,7 +1536,7 @@ Size, power and thresholds
 
    * - Figure
      - Release 1.2
-     - Trial at 714 ps
+     - Release 1.3
      - Limit or aim
    * - Synthesized cells
      - 58,117
@@ -1543,23 +1544,47 @@ Size, power and thresholds
      - 
    * - Routed instances
      - 62,492
-     - 65,456
+     - 65,748
      - 67,000
    * - Standard-cell area
      - 9,689.8 um2
-     - 10,058 um2
+     - 10,068.7 um2
+     - 
+   * - Utilization at global placement
+     - 54.98%
+     - 56.5%
      - 
    * - SLVT share of the cells
      - 6.65%
-     - 20.1%
+     - 11.51%
      - 28%
    * - Power under the workload
      - 52.5 mW
-     - 60.8 mW
+     - 59.19 mW
      - 59.0 mW
+   * - Static IR drop, worst rail
+     - 1.15%
+     - 1.39%
+     - 3%
 
-The outline stays, so utilization rises with the cell area. The static IR
-drop scales with the power and stays near 1.3% of the 3% limit.
+The release 1.3 figures come from the clean-checkout sign-off of commit
+c44d01e (runs/2026-12-23_release_1_3.rst). The outline stays, so utilization
+at global placement rises to 56.5%, above the requirements' starting
+utilization of 54%, at which release 1.0's netlist sized this outline. The
+floorplan check holds the 56.5%.
+
+After the review
+~~~~~~~~~~~~~~~~
+
+The review (Vologda-CFO design review, H1 to H7) showed that the trial's
+setup margin rested on the threshold swaps and upsized flip-flops that the
+plan bars, and that power would stay over budget. The plan's settings were
+therefore run through the whole flow from placement: they met setup with
++23.3 ps by sizing and buffering alone, so the RTL stays release 1.2's, and
+they reached 59.19 mW, which stays open against the budget of 59.0 mW. The
+flow also repairs setup with 10 ps and hold with 12 ps in hand, and the ECO
+stage repairs the slew that the trial missed and tops hold up on the final
+SPEF.
 
 Changes since the plan review
 -----------------------------

@@ -9,42 +9,50 @@ estimated from placement. From r1 on, setup and hold are sign-off's own
 (``signoff run --only slack,electrical,clocks`` on the routed DEF, worst of
 every mode and corner), and hold marked "sh." is the shift mode's; the trial
 tree's figures are the flow's own, read before the constraints were sourced
-again. Overflow is global route's, DRC the router's own markers. Area is standard-cell area with taps, macros
+again. For the runs of release 1.3, "f" marks the flow's final report, which
+extracts as sign-off does, where no sign-off slack run was made, and hold is
+the worst at FF. Overflow is global route's, DRC the router's own markers. Area is standard-cell area with taps, macros
 aside. A dash means the stage was not reached. "working" marks a run on a
 working copy of the flow before its first commit (5c74d13), whose settings
 the record describes.
 
-============================  =======  ==================  =======  =======  ========  ========  =====  =========
-Run                           Commit   Stage reached       WNS, ps  TNS, ps  Hold, ps  Overflow  DRC    Cell area
-============================  =======  ==================  =======  =======  ========  ========  =====  =========
-First synthesis, 64 points    3383804  synthesis           met      0        --        --        --     8,289 um2
-First synthesis, 128 points   3383804  synthesis           met      0        --        --        --     9,801 um2
-First placement, 128 points   working  detailed placement  +11.0    0        --        --        --     --
-First placement, 64 points    working  detailed placement  -4.0     -4.0     --        --        --     --
-Barred cells held             working  detailed placement  -10.8    -19.1    --        --        --     --
-Slices 2-1, 1-2, 2-1          4bc662d  detailed placement  +12.6    0        -1.1 FF   --        --     9,235 um2
-Trial tree from the ports     working  clock tree          -461     -24,700  -371      --        --     --
-r1: controllers centred       working  GDS                 +16.8    0        -143 sh.  0         0      9,622 um2
-r2: mux select, port buffers  working  GDS                 +15.5    0        -80 sh.   0         0      9,669 um2
-r4: scan_clk driver per mux   working  GDS                 +14.8    0        -64 sh.   0         0      --
-r7: shift repair at GRT       working  GDS                 +25.3    0        -45 sh.   0         0      9,711 um2
-r8: nets named apart          working  GDS                 +25.3    0        +9.4      0         0      9,711 um2
-r9: clean build of r8         c6e4ea2  GDS                 +25.3    0        +9.4      0         0      9,711 um2
-c4: controller, setup margin  working  GDS                 +40.8    0        +10 sh.   0         0      9,747 um2
-Clean checkout, ff215c8       ff215c8  detailed route      --       --       --        0         1,295  --
-Release 1.0, clean checkout   cd8eda4  GDS                 +40.8    0        +10 sh.   0         0      9,747 um2
-1.1 a: ring and table gated   cd59946  GDS                 +38.5    0        --        0         0      9,796 um2
-1.1 c: flow, clk_dsp gates    working  GDS                 +50.0    0        +10.5     0         0      9,781 um2
-1.1 e: no gate on clk_dsp     working  GDS                 +37.4    0        +2.1 sh.  0         0      9,577 um2
-Release 1.1, clean checkout   36886dc  GDS                 +38.5    0        +3.8 sh.  0         0      9,589 um2
-1.2 ECO d: pipelined test     working  global route        -15.8    --       --        0         --     --
-1.2 ECO r4: strings of flops  working  GDS                 +35.6    0        +1.4 sh.  0         0      9,689 um2
-1.2 ECO r5: port leaves free  1ddd1cb  GDS                 +35.7    0        +1.3 sh.  0         0      --
-1.2 clean checkout, r5 flow   3aa1332  GDS                 +35.7    0        +1.3 sh.  0         0      9,690 um2
-1.2 ECO r6: no gate leaves    24baf6f  GDS                 +35.7    0        +2.7 sh.  0         0      --
-Release 1.2, clean checkout   24baf6f  GDS                 +35.7    0        +2.7 sh.  0         0      9,690 um2
-1.2, second clean checkout    9c72d7e  GDS                 +35.7    0        +2.7 sh.  0         0      9,690 um2
-============================  =======  ==================  =======  =======  ========  ========  =====  =========
+============================  =======  ==================  =======  =======  =========  ========  =====  =========
+Run                           Commit   Stage reached       WNS, ps  TNS, ps  Hold, ps   Overflow  DRC    Cell area
+============================  =======  ==================  =======  =======  =========  ========  =====  =========
+First synthesis, 64 points    3383804  synthesis           met      0        --         --        --     8,289 um2
+First synthesis, 128 points   3383804  synthesis           met      0        --         --        --     9,801 um2
+First placement, 128 points   working  detailed placement  +11.0    0        --         --        --     --
+First placement, 64 points    working  detailed placement  -4.0     -4.0     --         --        --     --
+Barred cells held             working  detailed placement  -10.8    -19.1    --         --        --     --
+Slices 2-1, 1-2, 2-1          4bc662d  detailed placement  +12.6    0        -1.1 FF    --        --     9,235 um2
+Trial tree from the ports     working  clock tree          -461     -24,700  -371       --        --     --
+r1: controllers centred       working  GDS                 +16.8    0        -143 sh.   0         0      9,622 um2
+r2: mux select, port buffers  working  GDS                 +15.5    0        -80 sh.    0         0      9,669 um2
+r4: scan_clk driver per mux   working  GDS                 +14.8    0        -64 sh.    0         0      --
+r7: shift repair at GRT       working  GDS                 +25.3    0        -45 sh.    0         0      9,711 um2
+r8: nets named apart          working  GDS                 +25.3    0        +9.4       0         0      9,711 um2
+r9: clean build of r8         c6e4ea2  GDS                 +25.3    0        +9.4       0         0      9,711 um2
+c4: controller, setup margin  working  GDS                 +40.8    0        +10 sh.    0         0      9,747 um2
+Clean checkout, ff215c8       ff215c8  detailed route      --       --       --         0         1,295  --
+Release 1.0, clean checkout   cd8eda4  GDS                 +40.8    0        +10 sh.    0         0      9,747 um2
+1.1 a: ring and table gated   cd59946  GDS                 +38.5    0        --         0         0      9,796 um2
+1.1 c: flow, clk_dsp gates    working  GDS                 +50.0    0        +10.5      0         0      9,781 um2
+1.1 e: no gate on clk_dsp     working  GDS                 +37.4    0        +2.1 sh.   0         0      9,577 um2
+Release 1.1, clean checkout   36886dc  GDS                 +38.5    0        +3.8 sh.   0         0      9,589 um2
+1.2 ECO d: pipelined test     working  global route        -15.8    --       --         0         --     --
+1.2 ECO r4: strings of flops  working  GDS                 +35.6    0        +1.4 sh.   0         0      9,689 um2
+1.2 ECO r5: port leaves free  1ddd1cb  GDS                 +35.7    0        +1.3 sh.   0         0      --
+1.2 clean checkout, r5 flow   3aa1332  GDS                 +35.7    0        +1.3 sh.   0         0      9,690 um2
+1.2 ECO r6: no gate leaves    24baf6f  GDS                 +35.7    0        +2.7 sh.   0         0      --
+Release 1.2, clean checkout   24baf6f  GDS                 +35.7    0        +2.7 sh.   0         0      9,690 um2
+1.2, second clean checkout    9c72d7e  GDS                 +35.7    0        +2.7 sh.   0         0      9,690 um2
+1.3 t1: 1.2's flow at 714 ps  working  GDS                 +47.5    0        +7.1 sh.   2         0      10,058 um2
+1.3 t4: no threshold swaps    working  GDS                 +41.0 f  0        +15.3 f    4         0      --
+1.3 t7: x3, x4 barred, tree   working  GDS                 +34.7 f  0        +14.0 f    1         0      --
+1.3 e7: t7 and its ECO        working  GDS                 +34.8    0        +17.5 sh.  1         0      10,120 um2
+1.3 t12: margins 10, 12 ps    working  GDS                 +23.3 f  0        +11.0 f    8         0      --
+Release 1.3, clean checkout   c44d01e  GDS                 +23.3    0        +13.8 sh.  8         0      10,069 um2
+============================  =======  ==================  =======  =======  =========  ========  =====  =========
 
 Records
 -------
@@ -71,6 +79,8 @@ Records
 * Release 1.1, power and area recovery: `2026-12-23_release_1_1.rst`_
 * Equivalence of release 1.1 with 1.0: `2026-12-23_equivalence_1_1.rst`_
 * The flow's timing against sign-off's, traced to the parasitics: `2026-12-23_flow_parasitics.rst`_
+* The flow's extraction corrected, and the global-route estimate: `2026-12-23_extraction.rst`_
+* Release 1.3, the 1.4 GHz grade: `2026-12-23_release_1_3.rst`_
 
 .. _2026-12-22_first_synthesis.rst: 2026-12-22_first_synthesis.rst
 .. _2026-12-22_first_placement.rst: 2026-12-22_first_placement.rst
@@ -93,8 +103,10 @@ Records
 .. _2026-12-23_release_1_1.rst: 2026-12-23_release_1_1.rst
 .. _2026-12-23_equivalence_1_1.rst: 2026-12-23_equivalence_1_1.rst
 .. _2026-12-23_flow_parasitics.rst: 2026-12-23_flow_parasitics.rst
+.. _2026-12-23_extraction.rst: 2026-12-23_extraction.rst
+.. _2026-12-23_release_1_3.rst: 2026-12-23_release_1_3.rst
 
-The pictures ``placement.png`` (release 1.1's placed design, which release
-1.2 keeps) and ``layout.png`` (release 1.2's routed ECO layout, from the
-clean checkout of 24baf6f) are drawn by OpenROAD from the DEF at 0.2 um a pixel and
-reduced to 16 colours by ``make runs-pictures``.
+The pictures ``placement.png`` (release 1.3's placed design) and
+``layout.png`` (release 1.3's routed layout after the ECO stage), both from the
+clean checkout of c44d01e, are drawn by OpenROAD from the DEF at 0.2 um a
+pixel and reduced to 16 colours by ``make runs-pictures``.
