@@ -2,7 +2,8 @@ Vologda-CFO
 ===========
 
 Vologda-CFO is the burst-mode blind frequency-offset estimator and derotator of
-a coherent PON line terminal's upstream receiver, built in ASAP7 at 1.25 GHz.
+a coherent PON line terminal's upstream receiver, built in ASAP7 at 1.4 GHz (release
+1.3; releases 1.0 to 1.2 ran at 1.25 GHz).
 It is described in four documents:
 
 * `Vologda-CFO specification <specification.html>`__, the design with its

@@ -7,20 +7,25 @@ bursts on its west edge on clk_adc, derotates them and sends them out of its
 east edge on clk_dsp 390 clk_dsp cycles later, with a register port and the
 test pins on its south edge.
 
-The block is signed off. Release 1.2 adds the peak-share test (Vologda-CFO
-interface, section Peak-share test) by a functional ECO on release 1.1's
-routed database. ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
-of commit 24baf6f gave SIGNOFF PASS for release 1.1's routed design and for the
-ECO's (``vologda_cfo-eco``), the project's own checks passed on both routed
-netlists, and ``make handoff`` built and checked the views below from the
-ECO's database (runs/2026-12-23_eco_1_2.rst). The figures in these notes come
-from that run unless another run is named. Releases 1.1 and 1.2 keep the
-outline, the pins and their layers, and the macro places and orientations of
-release 1.0, so a chip floorplan made for 1.0 takes them unchanged. Release
-1.2 also keeps 1.1's placement and clock trees but for the ECO's own cells,
-and its timing views, netlist and parasitics replace 1.1's. Figures that rest
-on the register-file macros' single typical timing view or on their estimated
-power are marked as estimates.
+Release 1.3 is the 1.4 GHz grade of the block. Both fast clocks run at 714 ps,
+and the function is release 1.2's, peak-share test included. The RTL is
+release 1.2's with the ECO's patches folded in, implemented anew from
+synthesis to GDS and repaired by the ECO stage on the routed database.
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+c44d01e gave SIGNOFF OPEN for ``vologda_cfo_1g4``. Sign-off passed 27 checks
+and failed the goal ``power_mw`` at 59.19 mW against the grade's 59.0 mW,
+which ``signoff/pending`` lists, so release 1.3 is not signed off. Every other
+target is met. The project's own checks passed on the routed netlist, and
+``make handoff`` built and checked the views below from the ECO stage's
+routed database (runs/2026-12-23_release_1_3.rst). The figures in these notes
+come from that run unless another run is named.
+
+Release 1.3 keeps the outline, the pins, their layers and their order, and
+the macro places and orientations of releases 1.0 to 1.2, so a chip floorplan
+made for them takes it unchanged. Its placement, clock trees, scan chains,
+netlist, parasitics and timing views are new and replace release 1.2's.
+Figures that rest on the register-file macros' single typical timing view or
+on their estimated power are marked as estimates.
 
 Outline and layers
 ------------------
@@ -55,10 +60,11 @@ Ports and budgets
 The ports, their format and their behaviour are specified in the Vologda-CFO
 interface. The timing budgets at the block pins are these, with the driver
 BUFx2_ASAP7_75t_R and a load of 4 fF on every port. Each budget counts from the
-mean clock arrival at the block's own port registers, so balance the chip's
-clock tree so that the chip's launching and capturing registers see the clock
-when the block's port registers do. The timing models give that arrival as the
-clock pin's insertion delay.
+clock arrival at a reference register of the block, the register nearest the
+mean arrival of its clock, so balance the chip's clock tree so that the chip's
+launching and capturing registers see the clock when that register does. The
+timing models give that arrival as the clock pin's insertion delay, and
+section Clock arrivals gives it for release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -72,36 +78,75 @@ clock pin's insertion delay.
    * - ``adc_*``
      - west
      - input delay 360 ps against clk_adc
-     - +166.8 ps
-     - +34.6 ps, +11.3 ps
+     - +85.6 ps
+     - +47.2 ps, +17.9 ps
    * - ``dsp_*``
      - east
      - output delay 400 ps against clk_dsp
-     - +160.2 ps
-     - +121.9 ps, +52.8 ps
+     - +63.7 ps
+     - +135.9 ps, +65.7 ps
    * - ``cfg_*`` inputs
      - south
      - input delay 4.5 ns against clk_cfg
-     - +4,739 ps
-     - +51.3 ps, +18.0 ps
+     - +4,744 ps
+     - +69.3 ps, +30.3 ps
    * - ``cfg_*`` outputs
      - south
      - output delay 4.5 ns against clk_cfg
-     - +5,221 ps
-     - +156.1 ps, +69.6 ps
+     - +5,251 ps
+     - +159.8 ps, +73.2 ps
    * - ``scan_in``, ``scan_out``
      - south
      - 4.5 ns each way against scan_clk, shift mode only
-     -
-     -
+     - see the shift table
+     - see the shift table
 
-The port slacks are the worst of func and capture, by clock and class, from
-``make port-slack`` on the timing tables of the ECO's sign-off run, with
-sign-off's parasitics. In shift mode, against scan_clk, the west inputs hold
-+9.1 ps at FF (``adc_data[100]``) and the register port's inputs +2.7 ps at SS (``cfg_wdata[2]`` into
-``ctrl_derotate_enable``), from ``make worst-paths``. The resets and ``test_capture``
-are timed by a bound of one period of the clock that takes them, and
-``test_mode`` and ``scan_en`` are static in every mode.
+The port slacks come from ``make port-slack`` on the timing tables of
+sign-off's run of ``vologda_cfo_1g4``, with sign-off's parasitics. Each is the
+worst of func and capture, which read the same. The tightest are the west
+inputs' hold at FF (``adc_tag[3]``) and the east outputs' setup at SS
+(``dsp_data[187]``).
+
+In shift mode every data port is timed against scan_clk with 4.5 ns each way.
+The worst slacks in the shift timing tables of the same sign-off run, read as
+``make port-slack`` reads those of func and capture, are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Ports
+     - Worst setup slack at SS
+     - Worst hold slack at SS
+     - Worst hold slack at FF
+   * - ``adc_*``
+     - +4,967 ps
+     - +38.6 ps (``adc_data[8]``)
+     - +13.8 ps (``adc_tag[3]``)
+   * - ``dsp_*``
+     - +5,001 ps
+     - +110.3 ps
+     - +51.5 ps
+   * - ``cfg_*`` inputs
+     - +4,463 ps
+     - +33.1 ps (``cfg_addr[2]``)
+     - +33.2 ps (``cfg_write``)
+   * - ``cfg_*`` outputs
+     - +4,958 ps
+     - +173.8 ps
+     - +59.9 ps
+   * - ``scan_in``
+     - +4,922 ps
+     - +58.4 ps
+     - +24.5 ps
+   * - ``scan_out``
+     - +4,803 ps
+     - +137.8 ps
+     - +66.3 ps
+
+The resets and ``test_capture`` are timed by a bound of one period of the
+clock that takes them, and ``test_mode`` and ``scan_en`` are static in every
+mode.
 
 Clocks
 ------
@@ -116,12 +161,12 @@ Clocks
      - Hold uncertainty
      - Source
    * - clk_adc
-     - 1.25 GHz
+     - 1.4 GHz (714 ps)
      - 24 ps
      - 8 ps
      - receiver front-end
    * - clk_dsp
-     - 1.25 GHz
+     - 1.4 GHz (714 ps)
      - 24 ps
      - 8 ps
      - core PLL, same reference as clk_adc
@@ -142,17 +187,87 @@ anything and may differ between the four instances. The block treats the two
 as asynchronous: every path between them is a crossing with a bound of one
 period, and none is captured at speed. A slow drift between them is caught as
 a slip and realigned, at the cost of the burst that is leaving, and the
-latency after a forward slip was 389 cycles in the testbench's slip run
-(Vologda-CFO interface, section Slips). clk_cfg is asynchronous to both.
+latency after a forward slip was 389 cycles in the testbench's slip run at
+714 ps, in sign-off's bench (Vologda-CFO interface, section Slips). clk_cfg is
+asynchronous to both.
 
 Sign-off applies a derate of 5% for on-chip variation (0.95 early, 1.05 late)
-and 10% on the register-file macros, whose only timing view is typical. The
-insertion delay from the clock pin, controller included, is 290.8 ps on
-clk_adc (at a delay-line write clock, with the registers from 259.2 to 290.5
-ps) and 233.4 ps on clk_dsp at SS, within the specification's 350 ps, and the
-skew among the registers of each fast domain is at most 36.7 ps and 31.2 ps
-(``make measure`` on the ECO's routed layout, the worse of SS and FF), as in
-release 1.1.
+and 10% on the register-file macros, whose only timing view is typical.
+
+Clock arrivals
+~~~~~~~~~~~~~~
+
+Every figure below is measured on the routed layout of release 1.3 from the
+block's clock pin, driven by BUFx2_ASAP7_75t_R.
+
+``make handoff`` measured the clock at the budgets' reference registers
+(Ports and budgets) in func mode, with the 5% derates and the hand-off SPEF of
+each corner. Each corner ran in a session of its own, which picks its own
+reference register:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - SS, early to late
+     - TT, early to late
+     - FF, early to late
+   * - clk_adc
+     - 225.3 to 267.1 ps
+     - 174.5 to 206.5 ps
+     - 147.4 to 175.0 ps
+   * - clk_dsp
+     - 178.7 to 213.5 ps
+     - 133.6 to 159.2 ps
+     - 110.3 to 130.9 ps
+   * - clk_cfg
+     - 89.7 to 109.1 ps
+     - 68.0 to 82.0 ps
+     - 56.4 to 67.2 ps
+
+``make measure`` read the whole fast trees with sign-off's SPEF at SS and FF,
+without the derates, because insertion delay and skew are nominal figures.
+The register clock pins are the flip-flops' clock pins, without the clock
+controllers' own flip-flops, which are clocked ahead of the gate and mux. The
+macro clock pins are the register-file macros' clock pins on that clock. They
+are clocked early on purpose, for the macros' input hold, and are left out of
+the skew. The insertion delay is the latest arrival at any register or macro
+clock pin of the domain, the controllers' own flip-flops included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - clk_adc, SS
+     - clk_adc, FF
+     - clk_dsp, SS
+     - clk_dsp, FF
+   * - Register clock pins
+     - 242.2 to 269.4 ps
+     - 154.4 to 176.0 ps
+     - 197.1 to 211.2 ps
+     - 119.7 to 131.3 ps
+   * - Skew among them (limit 80 ps)
+     - 27.2 ps
+     - 21.6 ps
+     - 14.1 ps
+     - 11.6 ps
+   * - Macro clock pins
+     - 201.3 to 251.7 ps
+     - 132.1 to 167.5 ps
+     - 202.8 to 219.5 ps
+     - 126.9 to 143.6 ps
+   * - Insertion delay (limit 350 ps)
+     - 271.7 ps
+     - 176.0 ps
+     - 227.1 ps
+     - 143.6 ps
+
+At SS the latest pin of each fast clock is a flip-flop of its own clock
+controller, and at FF the latest clk_dsp pin is a delay-line macro's read
+clock.
 
 Resets
 ------
@@ -214,9 +329,10 @@ interface, section Tester protocol:
 
 There are 40 chains, ``scan_in[39:0]`` to ``scan_out[39:0]``, stitched by
 location after global placement and again leaf by leaf after the clock tree.
-Each lies within one clock domain. The chains
-invert, because the library's scan flip-flop has only an inverted output, so
-compare the shifted data with the number of inversions along each chain.
+Each lies within one clock domain. The chains invert, because the library's
+scan flip-flop has only an inverted output, so compare the shifted data with
+the number of inversions along each chain. Release 1.3 was stitched anew, so
+take its chains from its own netlist and not from an earlier release's.
 
 .. list-table::
    :header-rows: 1
@@ -228,16 +344,16 @@ compare the shifted data with the number of inversions along each chain.
      - Chain numbers
    * - clk_adc
      - 28
-     - 281 or 282
+     - 285 or 286
      - all others
    * - clk_dsp
      - 11
      - 288 or 289
-     - 4, 23, 27, 31, 33 to 39
+     - 7, 9, 31 to 39
    * - clk_cfg
      - 1
-     - 180
-     - 0
+     - 188
+     - 3
 
 The longest chain shifts in 289 cycles, 2.9 us at 100 MHz. The layout flow's
 stitch step lists every chain with its ports, domain and length, and
@@ -247,15 +363,17 @@ Power
 -----
 
 The block has one supply (VDD, 0.7 V typical) and one ground (VSS). Under the
-testbench's workload run (16 samples a cycle at 1.25 GHz in both fast domains,
+testbench's workload run (16 samples a cycle at 1.4 GHz in both fast domains,
 with the estimator clock-gated between bursts and the side ring, burst table
 and ingress counters clocked only when written) sign-off's power check reads
-52.3 mW at the typical corner, func mode, against 56.4 mW for release 1.0. Of
-that, 24.7 mW are the register-file
-macros, taken from the specification's estimates of 2.5 mW per delay-line
-macro and 1.0 mW per bin macro, because the macros have no characterized
-power. The activity comes from a simulation without cell delays, so glitch
-power is left out. Plan for the whole figure as an estimate.
+59.19 mW at the typical corner, func mode. This is 0.19 mW over the grade's
+budget of 59.0 mW, the one target that release 1.3 misses. Of the total,
+27.63 mW are the register-file macros. Because the macros have no
+characterized power, 27.44 mW of that are the specification's estimates of
+2.5 mW per delay-line macro and 1.0 mW per bin macro, scaled by 1.40/1.25 to
+the faster clocks, and the rest is the macro instances' own rows in sign-off's
+power table. The activity comes from a simulation without cell delays, so
+glitch power is left out. Plan for the whole figure as an estimate.
 
 Feed the block from a micro-bump array over it, each rail on its own 40 um
 pitch across the whole block, with the VSS pads half a pitch from the VDD
@@ -277,23 +395,26 @@ block.
      - Limit
      - Share of the limit used
    * - VDD
-     - 1.10% (7.7 mV)
+     - 1.02% (7.1 mV)
      - 3%
-     - 37%
+     - 34%
    * - VSS
-     - 1.15% (8.0 mV)
+     - 1.39% (9.7 mV)
      - 3%
-     - 38%
+     - 46%
 
-The 3% per rail is the block's own share of the drop, from the bump pads down
-to its cells. The drop in the bumps, package and board adds to it and must fit
+The drops are those of sign-off's static IR check on the release 1.3 layout.
+The worst VDD point is a delay-line macro's read clock pin, and the worst VSS
+point is a transport register of the delay line's read side. The 3% per rail
+is the block's own share of the drop, from the bump pads down to its cells. The drop in the bumps, package and board adds to it and must fit
 the chip's own share. The drop figures rest on the macros' power estimates.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database into
-``build/handoff/``, and ``make signoff`` runs it after the sign-off run.
+``make handoff`` builds the views from the ECO stage's routed database
+(``build/eco/flow``) into ``build/handoff/``, and ``make signoff`` runs it
+after the sign-off run and the project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -314,9 +435,10 @@ Hand-off views
    * - Liberty
      - ``vologda_cfo_SS.lib``, ``vologda_cfo_TT.lib``,
        ``vologda_cfo_FF.lib``
-     - Timing model of the block in func mode at each corner, with the clock
-       trees and extracted parasitics inside. Use SS for setup and SS and FF
-       for hold, with the macro paths as estimates.
+     - Timing model of the block in func mode at each corner, with both fast
+       clocks at 714 ps and the clock trees and extracted parasitics inside.
+       Use SS for setup and SS and FF for hold, with the macro paths as
+       estimates.
    * - Netlist
      - ``vologda_cfo.v``
      - Routed gate-level Verilog with the stitched scan chains, for chip-level
@@ -324,7 +446,10 @@ Hand-off views
    * - SPEF
      - ``vologda_cfo_SS.spef``, ``vologda_cfo_TT.spef``,
        ``vologda_cfo_FF.spef``
-     - Parasitics of the routed block for flat timing with the netlist. The
+     - Parasitics of the routed block for flat timing with the netlist,
+       copied from the final step's extraction, which OpenROAD's extractor
+       writes as sign-off's does. In the release 1.3 run each file equals
+       sign-off's own extraction of the corner but for its date line. The
        kit's extraction rules hold one model, so the three files carry the
        same parasitics.
    * - SDC
@@ -339,44 +464,77 @@ Read the model of the corner that you time (SS for setup, SS and FF for
 hold), and count your own drivers and loads. The models carry the block's
 internal clock latency in their arcs, so give the block's clock pins your
 clock with no extra latency, and balance your own launching and capturing
-registers to the block's budget reference register. On the routed layout of
-release 1.2 its clock arrived at these times in func mode, with the 5% derates
-and measured from a clock pin driven by BUFx2_ASAP7_75t_R (``make handoff``,
-each corner in a session of its own; release 1.0's table differed by up to
-8.1 ps):
+registers to the block's budget reference register, whose arrivals are given
+in section Clock arrivals.
+
+``make handoff`` checks every model at every build. It reads the model at the
+chip level in OpenSTA, with the specification's budgets, BUFx2_ASAP7_75t_R on
+every input, 4 fF on every output and the clocks at 714 ps. The model's worst
+setup and hold slack of each port group must lie within 5 ps above and 10 ps
+below the block's own, which the same build times flat at that corner in a
+session of its own, with the hand-off SPEF. Every figure of the release 1.3
+run passed, as the table shows (the block's slack, with the model's slack less
+the block's in parentheses, so a positive difference is optimistic):
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 16 10 24 24 24
 
-   * - Clock
-     - SS, early to late
-     - TT, early to late
-     - FF, early to late
-   * - clk_adc
-     - 220.0 to 263.0 ps
-     - 170.9 to 202.6 ps
-     - 145.2 to 171.5 ps
-   * - clk_dsp
-     - 168.7 to 203.5 ps
-     - 131.6 to 158.4 ps
-     - 113.1 to 135.2 ps
-   * - clk_cfg
-     - 92.7 to 112.7 ps
-     - 70.6 to 84.6 ps
-     - 58.5 to 69.7 ps
+   * - Ports
+     - Check
+     - SS
+     - TT
+     - FF
+   * - ``adc_*``
+     - setup
+     - 86.56 ps (+0.47)
+     - 163.22 ps (+0.36)
+     - 201.78 ps (+0.31)
+   * - ``adc_*``
+     - hold
+     - 48.22 ps (+0.54)
+     - 30.94 ps (+0.34)
+     - 17.45 ps (+0.22)
+   * - ``dsp_*``
+     - setup
+     - 48.77 ps (-0.45)
+     - 126.60 ps (-0.73)
+     - 168.90 ps (-0.88)
+   * - ``dsp_*``
+     - hold
+     - 120.90 ps (-2.20)
+     - 80.24 ps (-0.26)
+     - 55.86 ps (+0.45)
+   * - ``cfg_*`` inputs
+     - setup
+     - 4,744.70 ps (+0.49)
+     - 4,988.29 ps (+0.38)
+     - 5,122.09 ps (+0.34)
+   * - ``cfg_*`` inputs
+     - hold
+     - 55.04 ps (+0.58)
+     - 33.28 ps (+0.36)
+     - 23.59 ps (+0.21)
+   * - ``cfg_*`` outputs
+     - setup
+     - 5,246.10 ps (+1.12)
+     - 5,324.09 ps (+0.43)
+     - 5,367.11 ps (+0.14)
+   * - ``cfg_*`` outputs
+     - hold
+     - 155.05 ps (-1.04)
+     - 101.16 ps (-0.86)
+     - 70.37 ps (-0.60)
 
-Read at the chip level in OpenSTA with the specification's budgets, each
-model gives the worst setup and hold slack of ``adc_*``, ``dsp_*`` and
-``cfg_*`` within 5 ps above and 10 ps below the block's own timing at that
-corner, and ``make handoff`` checks this at every build. In the release 1.2
-run the largest differences were -4.9 ps on ``dsp_*`` setup and +2.8 ps on
-``cfg_*`` output setup, both at SS (runs/excerpts/own_checks_release_1_2.txt,
-and runs/2026-12-22_timing_models.rst for the method). A
-model may read less slack than the block, because the block credits clock
-reconvergence between its reference register and its port registers, which
-your registers can't share. The models hold no shift or capture timing: time
-those modes flat.
+The block's figures here differ from those of Ports and budgets, because
+sign-off times the ports with another timer and picks other reference
+registers in its own session (runs/2026-12-22_timing_models.rst). Against
+sign-off's figures the models read up to 17.2 ps less slack (``dsp_*`` hold at
+SS, 118.70 against 135.9 ps) and at most 1.6 ps more (``adc_*`` hold at SS,
+48.76 against 47.2 ps). A model may read less slack than the block, because
+the block credits clock reconvergence between its reference register and its
+port registers, which your registers can't share. The models hold no shift or
+capture timing, so time those modes flat.
 
 For flat timing, and for the shift and capture modes, use the netlist with
 the SPEF of the corner and the mode's SDC. The SDC files are plain SDC: they
@@ -392,7 +550,7 @@ untimed. The SDC files therefore hold no clock gate pin high. In func mode
 ``test_mode`` is held low only at the shared select of the clock muxes, not at
 the port, because a low ``test_mode`` holds both clock controllers' gates
 open. In shift mode ``scan_en`` is held high at its other loads, and the test
-enables of the clock gates (9 in release 1.0, 60 in release 1.1) are left free. Each of these
+enables of the clock gates (60 in release 1.3) are left free. Each of these
 case values keeps the reason from the block's constraints, followed by the
 reason for the move. A free enable adds only the gate's enable check, which
 in func mode reads the same slack as in capture. If your chip-level
@@ -408,43 +566,42 @@ when the SDC does not read, when it finds no register or when its report is
 missing. ``make handoff-bad`` shows it failing on a func SDC that holds
 ``test_mode`` low at the port, as release 1.0 did, on a shift SDC that holds
 ``scan_en`` high at the port, and on an SDC with a line that is no command.
-The counts below come from ``make handoff`` at commit 956257e on the routed
-database of release 1.0. Those of the release 1.0 SDC files come from the same
-check, run by hand on the files that the release delivered. On the routed
-database of release 1.1, ``make handoff`` in the clean checkout found every
-one of the 11,315 register clock pins clocked in each of the three modes
-(runs/excerpts/own_checks_release_1_1.txt), and on the ECO's routed database
-of release 1.2 every one of 11,423 (108 new registers): clk_adc 8,017, clk_dsp
-3,203 and clk_cfg 203 in func and capture, scan_clk 11,413 in shift
-(runs/excerpts/own_checks_release_1_2.txt).
+In the release 1.3 run the first two bad inputs left 11,210 and 7,521 of the
+11,423 register clock pins unclocked, the third did not read, and the
+hand-off's own SDC files clocked every pin in each mode. The table gives
+those counts beside the counts for the SDC files that release 1.0 delivered,
+which the same check, run by hand on release 1.0's routed database, found
+among its 11,315 register clock pins.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 20 20 44
 
    * - Mode
-     - Clocked, release 1.0 SDC
-     - Clocked, current SDC
-     - Clocks at the register clock pins, current SDC
+     - Clocked, release 1.0 SDC on release 1.0
+     - Clocked, release 1.3 SDC
+     - Clocks at the register clock pins, release 1.3 SDC
    * - func
      - 205 of 11,315
-     - 11,315 of 11,315
-     - clk_adc 7,917, clk_dsp 3,203, clk_cfg 195
+     - 11,423 of 11,423
+     - clk_adc 8,017, clk_dsp 3,203, clk_cfg 203
    * - shift
      - 5,634 of 11,315
-     - 11,315 of 11,315
-     - scan_clk 11,305, clk_adc 5, clk_dsp 5 (the controllers' own flops)
+     - 11,423 of 11,423
+     - scan_clk 11,413, clk_adc 5, clk_dsp 5 (the controllers' own flops)
    * - capture
      - 11,315 of 11,315
-     - 11,315 of 11,315
-     - clk_adc 7,917, clk_dsp 3,203, clk_cfg 195
+     - 11,423 of 11,423
+     - clk_adc 8,017, clk_dsp 3,203, clk_cfg 203
 
 The abstract's pin shapes and layers equal those of the routed layout, and
 its obstructions cover every routing layer that the layout uses.
-``make handoff`` checks both, and ``make handoff-bad`` shows every check
+``make handoff`` checks both, and in the release 1.3 run it compared all 571
+pins and found M1 to M9 covered. ``make handoff-bad`` shows every check
 failing on a damaged view.
 
 The zero-delay simulation of the routed netlist in which each controller gives
 exactly two full pulses per capture request, and clk_cfg one, with no runt
 pulse entering or leaving capture, is ``make pulses`` on the routed netlist.
-``make signoff`` runs it, and it passed in the release run.
+``make signoff`` runs it, and it passed in the release 1.3 run with both fast
+clocks at 714 ps.
