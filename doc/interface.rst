@@ -411,7 +411,7 @@ every missing result does. A head that is also sparse can show share_low = 1.
 
 The share that a head's peak bin holds depends on where its line falls
 between bins and on the noise. The model's share table (``python3 -m
-model.share`` in the patched sources, fixed seeds) gives these figures at
+model.share`` from the repository root, fixed seeds) gives these figures at
 N = 64, over 8,000 heads of each kind at the testbench's levels (amplitude 8
 to 24, noise of standard deviation 1 per component, and noise-only heads of
 standard deviation 1 to 17).
