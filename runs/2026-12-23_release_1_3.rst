@@ -269,7 +269,15 @@ Latency, spread                        390, 0           390, 0
 Insertion delay and skew are in ps, read by ``make measure`` with sign-off's
 SPEF; release 1.2's were read in this work on its rebuilt layout; its other figures are its own clean-checkout run.
 ``signoff run signoff/vologda_cfo_1g4.toml --release`` on the same results
-cannot pass while the power goal is open; its outcome is given below.
+cannot pass while the power goal is open. Run on the clean checkout's results
+(2026-12-24, 00:29 to 00:57), it passed 28 checks, the record among them (18
+of 18 figures within 2% of runs/signoff.csv), and failed the goals on power
+alone::
+
+  FAIL  goals        4 of 5 items passed, 0 s
+          fail power_mw: 59.192 (at most 59) [open: ...]
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF FAIL vologda_cfo_1g4 (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
 
 What failed and what was not done
 ---------------------------------
