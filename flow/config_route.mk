@@ -13,9 +13,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts.tcl
 # Clock the macros this much before the mean of their branch's registers at SS (ps).
 export MACRO_CLOCK_OFFSET     = 30
-# Hold is repaired 12 ps past zero, the aim of 8 ps at FF and 4 ps for routing. The
-# ECO stage then tops up what sign-off's parasitics show under its own margin.
-export HOLD_SLACK_MARGIN      = 12
+# Hold is repaired 10 ps past zero: the aim of 8 ps at FF, 0.5 ps by which the final
+# report can stand above sign-off, and the 1 ps that hold at FF lost from the global
+# routes to the final extraction in release 1.3. The ECO stage then tops up what the
+# final extraction shows under its own margin.
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 # Repair setup after the clock tree with 10 ps to spare, the aim at sign-off. The
 # global-route estimate reads sign-off's 100 worst endpoints 4.5 to 15 ps low, and the

@@ -19,10 +19,11 @@ eco_liberty  = $(foreach lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_
 
 # Timing margins of the repair (ps)
 # Repair aims 10 ps past zero in setup, because the nets that the stage changes are
-# timed on their global routes until the final step extracts them. Hold aims at 12 ps,
-# the aim of 8 ps at FF and 4 ps for the changed nets' estimate.
+# timed on their global routes until the final step extracts them. Hold aims at 8.5 ps,
+# the aim of 8 ps at FF and the 0.5 ps by which the final extraction's timing can stand
+# above sign-off's.
 ECO_SETUP_MARGIN ?= 10
-ECO_HOLD_MARGIN  ?= 12
+ECO_HOLD_MARGIN  ?= 8.5
 
 # Parasitics of the start layout
 # ECO_SPEF names a folder with SS.spef and FF.spef (sign-off's parasitics folder,
@@ -73,6 +74,8 @@ $(ECO_BUILD)/src.stamp: $(ECO_BUILD)/stamps/src
 	touch $@
 
 # Synthesize the patched RTL with the flow's script and constraints
+# Synthesis runs at the stage's thread count, which its stamp takes from the command.
+$(ECO_BUILD)/stamps/synth $(eco_netlist): SYNTH_THREADS = $(ECO_THREADS)
 $(ECO_BUILD)/stamps/synth: $(ECO_BUILD)/src.stamp flow-force
 	$(call flow_stamp,$(eco_rtl) $(SYNTH_SCRIPT) $(flow_sdc_all),'$(SYNTHESIZE)' '$(SYNTH_VERSION)')
 
@@ -109,7 +112,7 @@ ECO_MAKE = $(eco_stock) WORK_HOME=$(eco_work) FLOW_OUT=$(eco_build)/flow \
 # be rebuilding, so make final must have written it.
 $(ECO_BUILD)/stamps/eco: flow-force
 	@test -f $(FLOW_BUILD)/6_final.odb || { echo "eco: no start database $(FLOW_BUILD)/6_final.odb"; exit 1; }
-	$(call flow_stamp,$(FLOW_BUILD)/6_final.odb $(flow_dir)/eco.tcl $(ECO_EDITS) $(wildcard $(eco_spef)),'spef $(eco_spef)' \
+	$(call flow_stamp,$(FLOW_BUILD)/6_final.odb $(flow_dir)/eco.tcl $(flow_dir)/layer_rc.tcl $(flow_dir)/route_layers.tcl $(ECO_EDITS) $(wildcard $(eco_spef)),'spef $(eco_spef)' \
 	  'setup $(ECO_SETUP_MARGIN)' 'hold $(ECO_HOLD_MARGIN)' 'ports $(ECO_HOLD_PORTS)' 'leaf $(ECO_LEAF_SINKS)' \
 	  'link $(ECO_LINK_HOLD)' 'threads $(ECO_THREADS)' '$(LAYOUT_VERSION)')
 

@@ -555,6 +555,7 @@ if {$spef_slow ne ""} {
     lappend spef_bare $bare
   }
 }
+source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 estimate_parasitics -global_routing
 set estimate_bare [unannotated]
 if {$spef_slow ne ""} {
@@ -591,7 +592,7 @@ if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
 } else {
   source $::env(PLATFORM_DIR)/fastroute.tcl
 }
-set_routing_layers -clock M6-M7
+source $::env(FLOW_SCRIPTS)/route_layers.tcl
 global_route -start_incremental
 
 # Apply the functional edit, where one is given

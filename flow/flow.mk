@@ -17,7 +17,7 @@ flow_scripts   = $(addprefix $(flow_dir)/,config.mk config_route.mk parasitics.t
 flow_floorplan = $(addprefix $(flow_dir)/,dont_use.tcl floorplan.tcl scan_swap.tcl pins.tcl pdn.tcl)
 flow_place     = $(addprefix $(flow_dir)/,scan_stitch.tcl ties.tcl stage_report.tcl report.tcl)
 flow_cts       = $(addprefix $(flow_dir)/,config_route.mk clock_tree.tcl cts_prepare.tcl cts.tcl scan_leaves.tcl shift_hold.tcl report.tcl)
-flow_grt       = $(addprefix $(flow_dir)/,global_route.tcl global_route_report.tcl shift_hold.tcl report.tcl)
+flow_grt       = $(addprefix $(flow_dir)/,global_route.tcl layer_rc.tcl route_layers.tcl global_route_report.tcl shift_hold.tcl report.tcl)
 flow_route     = $(addprefix $(flow_dir)/,fill.tcl stage_report.tcl)
 flow_final     = $(addprefix $(flow_dir)/,final.tcl final_report.tcl extract.tcl report.tcl)
 

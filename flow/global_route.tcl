@@ -3,7 +3,7 @@
 # Keep the setup margin of the clock-tree repair
 set ::env(SETUP_SLACK_MARGIN) $::env(ROUTE_SETUP_MARGIN)
 
-# Route the clock trunks on M6 and M7
-# These layers apply to clock nets that reach no register or macro pin, so the
-# leaf nets stay on the signal layers.
-set_routing_layers -clock M6-M7
+# Estimate wires with the layer figures fitted to sign-off's extraction
+source $::env(FLOW_SCRIPTS)/layer_rc.tcl
+
+source $::env(FLOW_SCRIPTS)/route_layers.tcl

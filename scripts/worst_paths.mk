@@ -83,7 +83,7 @@ parasitics-compare-bad:
 # and on sign-off's parasitics, both timed on the global-routed database by the layout tool
 # Design changes are judged at global route, and this shows how far that estimate stands from sign-off.
 GRT_DB       ?= $(WORST_FLOW)/5_1_grt.odb
-GRT_LAYER_RC ?= flow/parasitics.tcl
+GRT_LAYER_RC ?= flow/layer_rc.tcl
 GRT_ROOT     ?= $(CURDIR)
 GRT_BUILD    ?= build/grt_compare
 grt_compare = $(WORST_PYTHON) $(WORST_DIR)/grt_compare.py --macros $(WORST_MACROS) --platform $(WORST_PLATFORM) \
@@ -114,3 +114,33 @@ grt-compare-bad:
 	  > $(GRT_BUILD)_bad/cut.log
 	grep -q '^grt_compare: FAIL, .*cut/timing/func/SS/sta.tsv has no end line$$' $(GRT_BUILD)_bad/cut.log
 	@echo "grt_compare: every bad input failed, as it must"
+
+# Per-layer wire resistance and capacitance fitted to sign-off's extraction of a routed layout
+# The fitted values go into flow/layer_rc.tcl by hand, with the layout they came from.
+RC_FIT_DEF   ?= $(WORST_FLOW)/6_final.def
+RC_FIT_SPEF  ?= $(WORST_SIGNOFF)/parasitics/SS.spef
+RC_FIT_LEF   ?= $(WORST_PLATFORM)/lef/asap7_tech_1x_201209.lef
+RC_FIT_BUILD ?= build/rc_fit
+rc_fit = $(WORST_PYTHON) $(WORST_DIR)/rc_fit.py --lef $(RC_FIT_LEF)
+
+.PHONY: rc-fit rc-fit-bad
+
+rc-fit:
+	mkdir -p $(RC_FIT_BUILD)
+	$(rc_fit) --def $(RC_FIT_DEF) --spef $(RC_FIT_SPEF) --tcl $(RC_FIT_BUILD)/layer_rc.tcl \
+	  --table $(RC_FIT_BUILD)/nets.tsv > $(RC_FIT_BUILD).log; status=$$?; cat $(RC_FIT_BUILD).log; test $$status -eq 0
+
+# See the fit fail on a missing SPEF, on a DEF cut off inside its nets, and on a SPEF with one
+# resistor's value taken out
+rc-fit-bad:
+	rm -rf $(RC_FIT_BUILD)_bad
+	mkdir -p $(RC_FIT_BUILD)_bad
+	! $(rc_fit) --def $(RC_FIT_DEF) --spef $(RC_FIT_BUILD)_bad/none.spef > $(RC_FIT_BUILD)_bad/none.log
+	grep -q '^rc_fit: FAIL, missing .*none.spef$$' $(RC_FIT_BUILD)_bad/none.log
+	awk '/^NETS /{ nets = NR } nets && NR > nets + 5000 { exit } { print }' $(RC_FIT_DEF) > $(RC_FIT_BUILD)_bad/cut.def
+	! $(rc_fit) --def $(RC_FIT_BUILD)_bad/cut.def --spef $(RC_FIT_SPEF) > $(RC_FIT_BUILD)_bad/cut.log
+	grep -q '^rc_fit: FAIL, .*cut.def has no complete NETS section$$' $(RC_FIT_BUILD)_bad/cut.log
+	awk '/^\*RES/ { res = 1 } res == 1 && /^[0-9]/ { $$4 = ""; res = 2 } { print }' $(RC_FIT_SPEF) > $(RC_FIT_BUILD)_bad/short.spef
+	! $(rc_fit) --def $(RC_FIT_DEF) --spef $(RC_FIT_BUILD)_bad/short.spef > $(RC_FIT_BUILD)_bad/short.log
+	grep -q "^rc_fit: FAIL, .*short.spef:[0-9]*: can't read resistor" $(RC_FIT_BUILD)_bad/short.log
+	@echo "rc_fit: every bad input failed, as it must"
