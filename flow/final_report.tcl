@@ -28,3 +28,12 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 report_stage $::env(FLOW_OUT)/6_final 0
+
+# Analyze the grid and write the stock metrics again on these parasitics
+# The stock step ran both on the layout tool's own extraction, read once, which read the
+# worst setup about 4 ps lower than sign-off. Both overwrite their earlier reports.
+foreach {net voltage} [concat $::env(PWR_NETS_VOLTAGES) $::env(GND_NETS_VOLTAGES)] {
+  set_pdnsim_net_voltage -net $net -voltage $voltage
+  analyze_power_grid -net $net -error_file $::env(REPORTS_DIR)/$net.rpt
+}
+report_metrics 6 "finish"
