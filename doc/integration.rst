@@ -467,6 +467,17 @@ clock with no extra latency, and balance your own launching and capturing
 registers to the block's budget reference register, whose arrivals are given
 in section Clock arrivals.
 
+The corners are kept apart because a model written in a session that holds
+several corners can take figures of the slow corner. On the flow's routed
+layout of run t12 (before the ECO stage), an FF model written beside SS had
+the FF clock-to-output (``dsp_valid`` 150.68 ps after ``clk_dsp`` at the
+smallest slew and load, against 246.69 ps in the SS model) but the SS minimum
+period on every clock pin (690.74 ps on ``clk_adc`` against 398.19 ps). The
+models of ``make handoff`` come from one session a corner and carry each
+corner's own figures. Input drivers are left out so that a driver on a clock
+port can't enter the arcs. Your own drivers then count once, at the chip
+level.
+
 ``make handoff`` checks every model at every build. It reads the model at the
 chip level in OpenSTA, with the specification's budgets, BUFx2_ASAP7_75t_R on
 every input, 4 fF on every output and the clocks at 714 ps. The model's worst

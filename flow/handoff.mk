@@ -115,17 +115,21 @@ $(handoff_out).lef: $(HANDOFF_FLOW)/6_final.odb $(handoff_script)
 	$(call handoff_run,abstract,abstract,HANDOFF_LEF=$@)
 
 # Strip the input drivers from a copy of the constraints
-# The timing model would count the driving cell into every input arc.
+# A driving cell on a clock port can enter every arc of a timing model.
+# $(1) is the constraints, $(2) the copy.
+handoff_strip = sed '/^[[:space:]]*set_driving_cell/d' $(1) > $(2) \
+  && { ! grep -n set_driving_cell $(2) || { echo "handoff: $(2) still sets a driving cell"; false; }; }
 $(handoff_work)/constraints/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
-	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
-	! grep -n set_driving_cell $@
+	$(call handoff_strip,$<,$@)
 
 # Take the routed SPEF and write the timing model of one corner
+# The copied SPEF keeps the time of its source, so it is dated anew, or every call would redo the corner.
 $(handoff_out)_%.lib $(handoff_out)_%.spef: $(HANDOFF_FLOW)/6_final.odb $(handoff_routed_spef) $(handoff_script) $(handoff_model_sdc) $(handoff_macro_libs)
 	$(call handoff_run,corner,corner_$*,HANDOFF_LIBS='$(call handoff_libs,$*)' HANDOFF_ROUTED_SPEF=$(handoff_routed_spef) \
 	  HANDOFF_SDC=$(handoff_work)/constraints/vologda_cfo.sdc HANDOFF_LIBRARY=vologda_cfo_$* \
 	  HANDOFF_LIB=$(handoff_out)_$*.lib HANDOFF_SPEF=$(handoff_out)_$*.spef)
+	touch $(handoff_out)_$*.spef
 
 # Write one mode's constraints as the slow corner reads them, with the reason of each exception
 $(handoff_out)_%.sdc: $(HANDOFF_FLOW)/6_final.odb $(handoff_script) $(handoff_dir)/handoff_gates.tcl $(handoff_dir)/handoff_sdc.py \
@@ -201,6 +205,13 @@ handoff-bad: handoff-views $(handoff_work)/ports_FF.txt
 	printf '# Bad input\nno_such_command\n' >> $(handoff_bad)/no_command.sdc
 	! { $(call handoff_clocks,capture,$(handoff_bad)/no_command.sdc,$(handoff_work)/clocks_bad_read); }
 	grep -q '^clocks: FAIL, .* does not read' $(handoff_work)/clocks_bad_read.log
+
+	# Set the input drivers inside a condition in a copy of the port constraints
+	sed 's/^set_driving_cell .*/if {1} { & }/' constraints/ports.sdc > $(handoff_bad)/driven_ports.sdc
+	! cmp -s constraints/ports.sdc $(handoff_bad)/driven_ports.sdc
+	! { $(call handoff_strip,$(handoff_bad)/driven_ports.sdc,$(handoff_bad)/stripped_ports.sdc); } > $(handoff_work)/strip_bad.log
+	cat $(handoff_work)/strip_bad.log
+	grep -q 'stripped_ports.sdc still sets a driving cell' $(handoff_work)/strip_bad.log
 
 	# Compare the block at FF with the model of SS
 	! { $(call handoff_model,FF,$(handoff_out)_SS.lib,$(handoff_work)/model_bad); }
