@@ -48,3 +48,19 @@ power-breakdown-bad:
 	head -c 4000 $(POWER_RUN)/activity/activity.tcl > build/bad/power_run/activity/activity.tcl
 	! $(POWER_PYTHON) scripts/power_breakdown.py --run build/bad/power_run --out build/bad/power_breakdown
 	@echo "power_breakdown: the cut activity table failed, as it must"
+
+# Idle clk_dsp cycles of the workload run and the clock power they cost
+IDLE_BUILD ?= build/idle
+.PHONY: idle-cycles idle-cycles-bad
+
+idle-cycles:
+	$(POWER_PYTHON) scripts/idle_cycles.py --out $(IDLE_BUILD) --power $(POWER_RUN)
+
+# See it fail on a missing trace and on one cut inside its definitions
+idle-cycles-bad:
+	mkdir -p $(IDLE_BUILD)/bad
+	! $(POWER_PYTHON) scripts/idle_cycles.py --out $(IDLE_BUILD)/bad --vcd $(IDLE_BUILD)/bad/missing.vcd
+	test -s $(IDLE_BUILD)/workload.vcd || $(MAKE) --no-print-directory idle-cycles
+	head -c 3000 $(IDLE_BUILD)/workload.vcd > $(IDLE_BUILD)/bad/cut.vcd
+	! $(POWER_PYTHON) scripts/idle_cycles.py --out $(IDLE_BUILD)/bad --vcd $(IDLE_BUILD)/bad/cut.vcd
+	@echo "idle_cycles: every bad input failed, as it must"

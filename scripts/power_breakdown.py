@@ -13,6 +13,8 @@ REGISTER_CELL = re.compile(r"^(S?DFF|SDF|DHL|DLL)")
 GATE_CELL = re.compile(r"^ICG")
 TIE_CELL = re.compile(r"^TIE(HI|LO)")
 FILL_CELL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+DELAY_CELL = re.compile(r"^HB\d")
+ECO_CELL = re.compile(r"^eco_repair_\d+$")
 ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
 # Instance names that the flow gives its own cells
 CLASSES = (
@@ -75,6 +77,9 @@ def cell_class(instance, cell, macros):
         return "clock gates"
     if REGISTER_CELL.match(cell):
         return "registers"
+    # Count the ECO stage's cells with the flow's: delay cells mend hold, the rest slew and setup
+    if ECO_CELL.match(instance):
+        return "hold buffers" if DELAY_CELL.match(cell) else "repair buffers"
     for name, pattern in CLASSES:
         if pattern.match(instance):
             return name
