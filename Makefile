@@ -19,6 +19,7 @@ include flow/power.mk
 include flow/eco.mk
 include flow/handoff.mk
 -include tests/eco_proof/eco_proof.mk
+include tests/gate_proof/gate_proof.mk
 
 .PHONY: peak-share-cases all ci test model-test unit function mutants coverage runs-pictures macro-libs early place-checks place-checks-bad checks-bad signoff handoff port-slack port-slack-bad bench-bad
 
@@ -166,6 +167,7 @@ signoff: macro-libs peak-share-cases final
 	$(MAKE) --no-print-directory buffer-classes BUFFER_NETLIST=$(ROUTED_FLOW)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory refine-mutants || status=1; \
 	$(MAKE) --no-print-directory eco-proof eco-proof-bad || status=1; \
+	$(MAKE) --no-print-directory gate-proof gate-proof-bad || status=1; \
 	$(MAKE) --no-print-directory eco-leaf-rule eco-leaf-rule-bad ECO_LEAF_DB=$(ROUTED_FLOW)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory handoff handoff-bad || status=1; \
 	rm -f $(SCAN_NETLIST); \

@@ -3,6 +3,7 @@
 module cfo_derotator (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         aligned,
 
   input  logic [191:0] word_data,
@@ -61,13 +62,28 @@ module cfo_derotator (
   end
 
   always_ff @(posedge clk) begin
-    start_stages  <= {start_stages[3:0], start_word};
+    start_stages <= {start_stages[3:0], start_word};
+    send_start   <= start_stages[4];
+    send_tag     <= tag_stages[4];
+  end
+
+  // Clock the tag stages from a start word until its tag reaches the last stage,
+  // and during reset. In other cycles each stage already holds the tag of the one
+  // before it, except for power-up values ahead of the first start, which are never sent.
+  logic tag_clk;
+
+  cfo_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (rst || start_word || start_stages[3:0] != '0),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
     tag_stages[0] <= start_word ? burst_tag : tag_stages[0];
     for (int stage = 1; stage < 5; stage++) begin
       tag_stages[stage] <= tag_stages[stage-1];
     end
-    send_start <= start_stages[4];
-    send_tag   <= tag_stages[4];
   end
 
   // Drive the east outputs, zero while no valid word leaves

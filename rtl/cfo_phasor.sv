@@ -2,6 +2,8 @@
 
 module cfo_phasor (
   input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [17:0] burst_inc,
   input  logic [1:0]  burst_status,
@@ -36,10 +38,28 @@ module cfo_phasor (
     end
   end
 
+  // Clock the lane copies of the step in the cycle after a start and during reset.
+  // phase_step changes only at a start, so the copies then hold the value that the
+  // free clock would load again.
+  logic step_loaded;
+  logic step_clk;
+
+  always_ff @(posedge clk) begin
+    step_loaded <= start;
+  end
+
+  cfo_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (rst || step_loaded),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
   // Broadcast to the lanes
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     cfo_phasor_lane #(.LANE(lane)) u_lane (
       .clk           (clk),
+      .step_clk      (step_clk),
       .base_phase    (base_phase),
       .phase_step    (phase_step),
       .cos_magnitude (cos_magnitude[8*lane +: 8]),

@@ -4,6 +4,7 @@ module cfo_phasor_lane #(
   parameter int LANE = 0
 ) (
   input  logic        clk,
+  input  logic        step_clk,
   input  logic [19:0] base_phase,
   input  logic [17:0] phase_step,
 
@@ -19,6 +20,9 @@ module cfo_phasor_lane #(
 
   always_ff @(posedge clk) begin
     lane_base <= base_phase;
+  end
+
+  always_ff @(posedge step_clk) begin
     lane_step <= phase_step;
   end
 

@@ -323,6 +323,8 @@ module vologda_cfo #(
 
   cfo_phasor u_phasor (
     .clk             (clk_dsp_g),
+    .rst             (rst_dsp),
+    .scan_en         (scan_en),
     .start           (ring_start_word),
     .burst_inc       (burst_inc),
     .burst_status    (burst_status),
@@ -336,6 +338,7 @@ module vologda_cfo #(
   cfo_derotator u_derotator (
     .clk           (clk_dsp_g),
     .rst           (rst_dsp),
+    .scan_en       (scan_en),
     .aligned       (dsp_aligned),
     .word_data     (ring_data),
     .word_valid    (ring_valid),

@@ -38,6 +38,8 @@ module tb_derotation;
 
   cfo_phasor u_phasor (
     .clk             (clk),
+    .rst             (rst),
+    .scan_en         (1'b0),
     .start           (phasor_start),
     .burst_inc       (burst_inc),
     .burst_status    (burst_status),
@@ -51,6 +53,7 @@ module tb_derotation;
   cfo_derotator u_derotator (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (1'b0),
     .aligned       (1'b1),
     .word_data     (word_data),
     .word_valid    (word_valid),
