@@ -19,13 +19,15 @@ export MACRO_CLOCK_OFFSET     = 30
 # final extraction shows under its own margin.
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
-# Repair setup after the clock tree with 10 ps to spare, the aim at sign-off. The
-# global-route estimate reads sign-off's 100 worst endpoints 4.5 to 15 ps low, and the
-# final report now extracts as sign-off does. Slack beyond the margin goes back to
-# area and power. The clock-tree and global-route hooks set SETUP_SLACK_MARGIN from
-# it, since the floorplan's own repair reads that variable too and would then size
-# the core on upsized cells.
-export ROUTE_SETUP_MARGIN     = 10
+# Repair setup after the clock tree and on the global routes with 2 ps to spare. The
+# repair keeps about 8 ps in hand beyond its margin: with 10 ps it ended at +18.2 ps
+# after the tree and +18.5 ps at global route, and the final layout read +19.7 ps.
+# With 2 ps the final layout reads about +10 ps, the aim at sign-off, since the fitted
+# global-route estimate reads sign-off's worst endpoints 2.2 ps low on average. Slack
+# beyond the margin goes back to area and power. The clock-tree and global-route hooks
+# set SETUP_SLACK_MARGIN from it, since the floorplan's own repair reads that variable
+# too and would then size the core on upsized cells.
+export ROUTE_SETUP_MARGIN     = 2
 # Repair by sizing and buffering, with the thresholds that synthesis chose
 # Repair otherwise trades setup for SLVT wherever that costs no area. At 714 ps it
 # swapped 25,000 cells after the tree and on the global routes, raising SLVT from 13%
