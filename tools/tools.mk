@@ -33,9 +33,12 @@ tools-check:
 	done
 
 # Layout tool's own options and settings
-# The tree builder bounds all skew at 30 ps and builds no inverters, so that the flow
-# can hang the macro clock pins on buffers of the tree. It aims at 45 ps of slew at the
-# registers, which release 1.2's tree reached, where its own aim of 37.5 ps took 110
-# more leaf buffers at 714 ps.
-LAYOUT_CTS_ARGS ?= -no_inverters -max_skew 30 -max_slew 45
+# The tree builder bounds all skew at 50 ps and builds no inverters, so that the flow
+# can hang the macro clock pins on buffers of the tree. At 30 ps its reserve for cells,
+# legalizing and routing took up the whole bound (CTS-0911: 47 ps kept back, "a limit of
+# about 57 ps leaves room"), and it padded the branches: clk_adc reached 330 to 338 ps
+# with 340 buffers. At 50 ps it reached 284 to 295 ps, and the trees drew 0.09 mW less.
+# It aims at 45 ps of slew at the registers, which release 1.2's tree reached, where its
+# own aim of 37.5 ps took 110 more leaf buffers at 714 ps.
+LAYOUT_CTS_ARGS ?= -no_inverters -max_skew 50 -max_slew 45
 LAYOUT_SETTINGS  = $(abspath $(TOOLS_DIR)/layout_settings.tcl)
