@@ -26,6 +26,10 @@ NO_PEAK_SHARE_WRITE = "!(cfg_req && cfg_write && cfg_addr[7:2] == 6'd13)"
 # zero: registers that only the patched unit has, or single bits, that start at 0 and must
 # load 0. Every other register that only the patched unit has starts free.
 # assume: input assumptions, with the inputs that they read.
+# cut: units cut at their pins on both sides, like the macros. Their clock-gated
+# registers can't be paired with 1.1's free-running ones, and make gate-proof proves
+# them equal to release 1.3's, whose text is 1.1's, for any value of their new pins.
+# cut_only: pins of the cut units that only the candidate has, left uncompared.
 PEAK_ZERO = ["frame_ratio", "digit_low", "digit_high", "share_carry", "share_low"]
 ESTIMATOR_ZERO = ["accept_ratio", "res_share_low"] + [f"u_peak_search.{name}" for name in PEAK_ZERO]
 REGFILE_ZERO = ["peak_share", "u_adc_ctrl.held_value_reg", "u_adc_ctrl.fast_value"]
@@ -61,6 +65,8 @@ UNITS = {
         "inputs": [("", "cfg_req"), ("", "cfg_write"), ("[7:0]", "cfg_addr")],
         "assume": [NO_PEAK_SHARE_WRITE],
         "clocks": ["clk_adc", "clk_dsp", "clk_cfg", "scan_clk"],
+        "cut": ["cfo_phasor", "cfo_derotator"],
+        "cut_only": ["u_phasor.rst", "u_phasor.scan_en", "u_derotator.scan_en"],
     },
 }
 
@@ -153,10 +159,13 @@ def main():
             lines.append("cd ..")
         parameters = {"cfo_peak_search": f"-G POINTS={points}", "cfo_estimator": f"-G FFT_POINTS={points}",
                       "cfo_regfile": f"-G FFT_POINTS={points}"}.get(unit, "")
-        base = dict(blackboxes=" ".join(f"--blackboxed-module {macro}" for macro in macros),
+        cut_units = settings.get("cut", [])
+        boxes = macros + cut_units + [f"{name}{SUFFIX}" for name in cut_units]
+        evert = ([f"{side}/t:{macro}" for side in ("gold", "gate") for macro in macros]
+                 + [f"gold/t:{name}{SUFFIX}" for name in cut_units] + [f"gate/t:{name}" for name in cut_units])
+        base = dict(blackboxes=" ".join(f"--blackboxed-module {box}" for box in boxes),
                     parameters=parameters, unit=unit, suffix=SUFFIX, sources=" ".join(sources),
-                    cut=f"expose -evert {' '.join(f'{side}/t:{macro}' for side in ('gold', 'gate') for macro in macros)}"
-                    if macros else "")
+                    cut=f"expose -evert {' '.join(evert)}" if evert else "")
         probe = work / "ports.ys"
         probe.write_text(PREFIX.format(ports="\n".join(lines), **base) + "\nwrite_json ports.json\n")
         result = subprocess.run(["yosys", "-q", "-s", str(probe)], cwd=work, capture_output=True, text=True)
@@ -166,7 +175,14 @@ def main():
             continue
         modules = json.loads((work / "ports.json").read_text())["modules"]
         ports = {side: modules[side]["ports"] for side in ("gold", "gate")}
-        unknown = [name for name in set(ports["gold"]) ^ set(ports["gate"]) if name not in settings.get("outputs", [])]
+        cut_only = settings.get("cut_only", [])
+        missing = [name for name in cut_only if name not in ports["gate"] or name in ports["gold"]]
+        if missing:
+            say(f"{unit}: FAIL (not a pin of the candidate's cut units alone: {', '.join(missing)})")
+            failures += 1
+            continue
+        unknown = [name for name in set(ports["gold"]) ^ set(ports["gate"])
+                   if name not in settings.get("outputs", []) and name not in cut_only]
         if unknown:
             say(f"{unit}: FAIL (ports on one side only: {', '.join(sorted(unknown))})")
             failures += 1
@@ -177,10 +193,16 @@ def main():
                 width = len(ports["gate"][name]["bits"])
                 lines += [f"add -output {name} {width}", f"connect -set {name} {width}'b0"]
             lines.append("cd ..")
+        if cut_only:
+            lines.append("cd gate")
+            lines += [f"delete -port w:{name}" for name in cut_only]
+            lines.append("cd ..")
         prefix = PREFIX.format(ports="\n".join(lines), **base)
 
         say(f"{unit}: {len(golden_paths)} golden and {len(candidate_paths)} candidate files, {points} points, "
             + (f"macros cut at their pins: {', '.join(macros)}" if macros else "no macros"))
+        if cut_units:
+            say(f"{unit}: units cut at their pins: {', '.join(cut_units)}; not compared: {', '.join(cut_only)}")
         for name, value in settings.get("ties", {}).items():
             say(f"{unit}: {name} tied to {value}")
         for name in settings.get("outputs", []):
