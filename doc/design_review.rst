@@ -3,21 +3,25 @@ Vologda-CFO design review
 
 Findings R1 to R10 come from the review of the plan that preceded the design
 work. Each is a concrete case worked through the plan, and the plan was fixed
-as the table says. Cases C1 to C4 come from a second review of the plan
-against the requirements, and their fixes are in the Vologda-CFO
-specification and interface. D1 is a fault in the plan's fix for R9 that the
-design work found. G1 and G2 come from the review of the clock gates of release
-1.1 (Vologda-CFO specification, section Gated groups), which was given the
-requirements and the changed plan alone and worked its cases by hand from the
-plan and the kit's Liberty, and D2 from the design work on them. E1 to E6 come
-from the review of the peak-share ECO of release 1.2 (Vologda-CFO
-specification, section Release 1.2: peak-share test), given the requirements
-and that plan alone, and D3 and D4 from the work on the ECO. H1 to H7 come
-from the review of release 1.3, the 1.4 GHz grade (Vologda-CFO specification,
-section Release 1.3: the 1.4 GHz grade), given the requirements, the locked
-limits and that plan, with the routed trial of release 1.2's RTL at 714 ps and
-its sign-off reports as evidence. The reviewer timed its cases in sessions of
-its own on copies of the trial's sign-off inputs.
+as the table says. Cases C1 to C4 come from a second review of the plan against
+the requirements, and their fixes are in the Vologda-CFO specification and
+interface. D1 is a fault in the plan's fix for R9 that the design work found.
+G1 and G2 come from the review of the clock gates of release 1.1 (Vologda-CFO
+specification, section Gated groups), which was given the requirements and the
+changed plan alone and worked its cases by hand from the plan and the kit's
+Liberty, and D2 from the design work on them. E1 to E6 come from the review of
+the peak-share ECO of release 1.2 (Vologda-CFO specification, section Release
+1.2: peak-share test), given the requirements and that plan alone, and D3 and
+D4 from the work on the ECO. H1 to H7 come from the review of release 1.3, the
+1.4 GHz grade (Vologda-CFO specification, section Release 1.3: the 1.4 GHz
+grade), given the requirements, the locked limits and that plan, with the
+routed trial of release 1.2's RTL at 714 ps and its sign-off reports as
+evidence. The reviewer timed its cases in sessions of its own on copies of the
+trial's sign-off inputs. J1 to J7 come from the review of release 1.3.1's two
+clk_dsp gated groups and their proofs (Vologda-CFO specification, section Gated
+groups), read against the specification before the layout. That reviewer ran
+the proofs, variants of them, the clock-tree stage and one routed layout with
+sign-off's power check in copies of its own.
 
 The last column names the test or run that covers each finding. A bench run is
 a run of the top-level testbench, named by its ``+test`` value, and a check is
@@ -421,6 +425,62 @@ a layout or power run.
      - minor
      - Each figure is given for 714 ps or from the run that measured it.
      - The documents.
+   * - J1
+     - The two gates alone do not close the power budget. On their own routed
+       layout with release 1.3's flow sign-off read 59.12 mW: the gated
+       registers saved about 0.25 mW, and the repair buffers and the clk_adc
+       tree grew by as much with the new netlist.
+     - serious
+     - The flow's tree skew bound and setup margin were changed on the
+       evidence of the runs (specification, Release 1.3.1: power recovery).
+     - runs/2026-12-24_release_1_3_1.rst, sign-off goals.
+   * - J2
+     - The clk_dsp tree was rebuilt around the two gates (146 buffers against 93
+       in the reviewer's run, gates two cells below the mux), which made false
+       the statement that the gates sit at the leaves of the tree.
+     - minor
+     - The specification no longer says where the gates sit. Insertion delay
+       and skew are measured on the routed layout with the gated branches.
+     - ``make measure``.
+   * - J3
+     - The rule that each gated register keeps its own load condition does not
+       hold for ``lane_step`` and tag stages 1 to 4. After a one-cycle reset at
+       power-up the tag stages can hold {A, A, B, C, D} until the next start,
+       where release 1.3 shifts them to one value.
+     - minor
+     - The specification states the invariant that each group relies on, and
+       that no word is sent before it holds.
+     - ``make gate-proof``, with the tag stages compared through the invariant.
+   * - J4
+     - In the reviewer's run of the clock-tree stage, clk_adc read 352 to 362 ps
+       of latency, over the 350 ps limit, with the tree builder's own figures.
+       The gates are not its direct cause, but the tree is that sensitive to a
+       small netlist change.
+     - serious
+     - The tree's skew bound of 50 ps stops the padding that took the tree
+       late. The insertion delay is read on the routed layout with sign-off's
+       SPEF.
+     - ``make measure`` in ``make signoff``.
+   * - J5
+     - The proofs do not cover scan: a copy with the gates' test enable tied low
+       still passes.
+     - minor
+     - None in the proofs. Shift through every gated flip-flop is simulated on
+       the routed netlist.
+     - ``make scan-shift``.
+   * - J6
+     - The reset term of both enables is not needed at the ports.
+     - minor
+     - Kept: it makes the phasor's copies equal to ``phase_step`` from the first
+       reset edge, which the register-by-register proof uses.
+     - ``make gate-proof``.
+   * - J7
+     - The proofs' cover shows a gated register loading after reset, never a tag
+       leaving on the east port.
+     - minor
+     - None in the proofs. Every bench run checks the tag of every burst that
+       leaves.
+     - Bench runs workload and reuse.
 
 With the head window counted in cycles (C1), the failing case of R2 cannot
 arise, because the head always completes N/8 cycles after its start word and
@@ -435,6 +495,14 @@ changing under the tester protocol, each reset alone in mid-traffic, the
 ring's writes at its wrap and at the bank edges, the clk_dsp reads of a group
 that is being written, the burst table's start and result events in one
 cycle, and the counters' register-port reads.
+
+The review of release 1.3.1 also worked these cases and found no fault in
+them: a clk_dsp reset alone in mid-traffic and a start word in the first cycle
+after it, a reset of one cycle, power-up before any start, scan shift and
+capture through both gates, start words at every phase of the previous
+burst's pipeline, a stop or reload in mid-burst, the enables' depth, the
+register names that sign-off's register check matches, and the proofs' clock
+gate model, which gives the same results with the project's latch model.
 
 The review of release 1.2 also worked these cases through its plan and found
 no fault in them: a write of r in the window of a start word and two bursts in

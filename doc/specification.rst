@@ -989,13 +989,38 @@ where nothing of its group loads costs power but never changes a value.
      - 1
      - 32
      - ``rst``, or a start word
+   * - Phasor lane copies of the step, ``lane_step`` (``cfo_phasor``, from
+       release 1.3.1)
+     - 1
+     - 126
+     - ``rst``, or the cycle after a start word (``step_loaded``)
+   * - Derotator tag stages, ``tag_stages`` (``cfo_derotator``, from release
+       1.3.1)
+     - 1
+     - 40
+     - ``rst``, a start word, or a start word in ``start_stages[3:0]``
 
-All gated groups are on clk_adc. A trial in release 1.1 that also gated
+The first four groups are on clk_adc. A trial in release 1.1 that also gated
 ``DSP_BURSTS``, ``DSP_SLIPS`` and the phasor step on clk_dsp (50 flip-flops,
 about 0.07 mW) led the tree builder to balance the whole clk_dsp tree against
 those three gates, which took its buffers from about 60 to between 110 and 140
 and its insertion delay from 240 to 272 ps, for about 0.8 mW more clock power
-(runs/2026-12-23_release_1_1.rst). clk_dsp therefore has no new gate.
+(runs/2026-12-23_release_1_1.rst). Release 1.3.1 gates the two clk_dsp groups
+of the table, because sign-off's power table by register group showed them
+clocked in every cycle while they hold (0.195 and 0.062 mW in release 1.3).
+With the tree's skew bound at 50 ps, the clk_dsp tree of release 1.3.1 has 91
+buffers against 93 in release 1.3 (section Release 1.3.1: power recovery).
+
+The two clk_dsp groups have no load condition of their own behind the gate.
+``lane_step`` copies ``phase_step``, which changes only at a start word, so the
+copy loads in the cycle after a start and otherwise already holds the value
+that the free clock would load. Stages 1 to 4 of ``tag_stages`` shift the tag
+of stage 0, which changes only at a start word, and the gate stays open until
+that tag has reached stage 4. Ahead of the first start word after power-up,
+stages 1 to 4 can keep values that the free clock would have shifted, but no
+word is sent then, so ``dsp_tag`` is the same. ``make gate-proof`` proves both
+units equal to release 1.3's in every output, and in every register but those
+stages, which it compares through that rule.
 
 The four descriptors share one gate, because sign-off's register check reads an
 array that is written on several clocks as a memory, which it cannot map.
@@ -1020,10 +1045,12 @@ change, exactly as on the free clock.
 
 A gate's enable is timed to the gate's clock pin, which is clocked earlier
 than the group's flip-flops by the gate's own delay. Each enable is decoded
-from registers of the same domain in at most three levels of logic. The gates
-sit at the leaves of their domain's tree, and the tree builder balances the
-gated flip-flops with the rest, so the insertion delay and skew limits of
-section Clocking include the gated branches.
+from registers of the same domain in at most three levels of logic. The
+derotator's takes the start word as the AND of three ring registers. The tree
+builder places each gate where the balance of its branch needs it, which can
+be two cells below the clock mux, and balances the gated flip-flops with the
+rest, so the insertion delay and skew limits of section Clocking include the
+gated branches.
 
 Macro hold
 ~~~~~~~~~~
@@ -1157,6 +1184,16 @@ prints the figures that the limits judge. You run each check below with
      - no
      - Proof that mutants 94 and 103 of the refinement change no output of
        ``cfo_refine`` (``make signoff`` runs it)
+   * - ``eco-proof``
+     - no
+     - Proof of the peak search, burst table, register file, estimator and top
+       at a peak-share ratio of 0 against release 1.1, with the phasor and
+       derotator cut at their pins at the top (``make signoff`` runs it)
+   * - ``gate-proof``
+     - no
+     - Proof of the phasor and derotator with their gated groups against
+       release 1.3, for any value of their reset and scan enable after a first
+       reset (``make signoff`` runs it)
    * - ``checks-bad``
      - yes
      - Each of the project's own checks fails on a bad input
@@ -1581,10 +1618,250 @@ setup margin rested on the threshold swaps and upsized flip-flops that the
 plan bars, and that power would stay over budget. The plan's settings were
 therefore run through the whole flow from placement: they met setup with
 +23.3 ps by sizing and buffering alone, so the RTL stays release 1.2's, and
-they reached 59.19 mW, which stays open against the budget of 59.0 mW. The
+they reached 59.19 mW, which stayed open against the budget of 59.0 mW until
+release 1.3.1 (section Release 1.3.1: power recovery). The
 flow also repairs setup with 10 ps and hold with 12 ps in hand, and the ECO
 stage repairs the slew that the trial missed and tops hold up on the final
 SPEF.
+
+Release 1.3.1: power recovery
+-----------------------------
+
+Release 1.3.1 is release 1.3 with its power brought within the grade's budget
+of 59.0 mW. Function, register map, reset behaviour, latency, outline, pins,
+pin order and macro places are release 1.3's, and the limits are the same.
+Release 1.3 drew 59.19 mW under the workload. Each cause that its record named
+was measured on sign-off's power tables by class and by unit, and the fixes
+that the tables justified were taken together. The runs are in
+runs/2026-12-24_release_1_3_1.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 14 16
+
+   * - Class (sign-off, mW)
+     - Release 1.3
+     - Hold margins
+     - Fitted estimate
+     - Gated groups
+     - Release 1.3.1
+   * - Registers
+     - 14.21
+     - 14.22
+     - 14.26
+     - 13.95
+     - 13.96
+   * - Logic
+     - 9.28
+     - 9.35
+     - 9.52
+     - 9.28
+     - 9.33
+   * - Clock trees
+     - 5.19
+     - 5.19
+     - 5.29
+     - 5.44
+     - 5.36
+   * - Repair buffers
+     - 1.96
+     - 1.90
+     - 1.72
+     - 2.03
+     - 1.96
+   * - Hold buffers
+     - 0.47
+     - 0.39
+     - 0.30
+     - 0.30
+     - 0.24
+   * - Port buffers
+     - 0.37
+     - 0.37
+     - 0.38
+     - 0.32
+     - 0.33
+   * - Clock gates
+     - 0.09
+     - 0.09
+     - 0.07
+     - 0.07
+     - 0.08
+   * - Macros
+     - 27.63
+     - 27.62
+     - 27.63
+     - 27.62
+     - 27.62
+   * - Total
+     - 59.19
+     - 59.13
+     - 59.16
+     - 59.02
+     - 58.87
+
+Each column adds its change to the one before: the hold margins, the fitted
+global-route and placement estimates with the global route repeated after
+repair, the two clk_dsp gated groups, and finally the tree's skew bound of 50
+ps with a setup margin of 2 ps. Macros are the limits' estimates with their
+Liberty rows. Register power counts each flip-flop's clock pin. The run-to-run
+spread of the trees and the repair is about 0.3 mW whenever the netlist or the
+placement changes, as large as each single change, so each column is one
+routed layout and no column is an average.
+
+Hold margins
+~~~~~~~~~~~~
+
+The flow repairs hold 10 ps past zero and the ECO stage 8.5 ps, where release
+1.3 used 12 ps for both. The aim is 8 ps at FF. The final report's timing
+stands within 0.5 ps of sign-off's, and hold at FF lost 1 ps from the global
+routes to the final extraction in release 1.3. With 12 ps the ECO stage added
+510 hold cells to a layout that already held +11.0 ps at FF. With the new
+margins it adds none, and the block has 1,066 hold buffers (0.39 mW) against
+1,679 (0.47 mW). Hold at FF stays at +9.5 ps in func and shift by the final
+report.
+
+Global-route estimate
+~~~~~~~~~~~~~~~~~~~~~
+
+Against sign-off's extraction, the platform's layer figures give 34% and 38%
+more capacitance per micron on M2 and M4, 5 to 16% more on M3, M5 and M6, 13%
+less on M7, and 56% more resistance on M2. They are refitted per layer from release 1.3's routed layout and sign-off's SPEF of it
+(``make rc-fit``, 39,475 signal nets, capacitance R² 0.970). Global route
+and the ECO stage take the fitted figures (``flow/layer_rc.tcl``), and
+placement takes the fitted signal-wire figure. The tree builder keeps the
+platform's layer figures, since with the fitted ones it built 502 buffers
+where it had built 372.
+
+On release 1.3's 100 worst endpoints the estimate now reads sign-off's slack
+2.2 ps low on average (from 7.1 ps low to 4.6 ps high), where the platform's
+figures read it 6.7 ps low (from 11.9 ps low to 0.2 ps high). On release
+1.3's layout after the tree, repair at global route then resized 3,785 cells
+and added no buffer, against 5,156 cells and 288 buffers. On a whole run the repair buffers fell from 1.90 to 1.72 mW,
+but the changed placement gave a larger tree, and the total did not move.
+
+Global-route overflow
+~~~~~~~~~~~~~~~~~~~~~
+
+Every release 1.3 run ended global route with 2 to 9 gcell edges one track
+over, all on M6 over the south pair of delay-line macros (slice 0 bank 2 and
+slice 1 bank 1), near their pin edges. The macros' obstructions reach M4, so
+M6 is the only horizontal layer over them, and a 25% cut leaves 6 of a gcell's
+8 or 9 tracks. Nets that cross the pair or turn at its pin edges took 7. The
+incremental routes after each repair run no passes against congestion, so the
+overflow stayed. Global route now runs once more after the stage's repairs,
+with congestion passes, and stops with an error on overflow that it can't
+clear, and M6 is cut by 20%. In release 1.3.1 the detailed router starts
+from no overflow.
+
+Delay line's write side
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 read 0.40 mW more than release 1.2 in the delay line's logic,
+from 74 inverters of 7 to 8 uW on the macros' data and address nets. Synthesis
+did not choose them: every data pin of the nine macros is driven by an x1
+inverter in the netlists of both releases and at both periods, and neither the
+macro Liberty nor the SDC sets a limit that follows the period. The layout
+tool sizes them. Each data bit drives about 150 to 250 um of wire to three
+banks, and placement's repair upsizes the inverter for that load. With
+threshold swaps allowed, as in release 1.2, the same load was driven by
+``rebuffer`` cells, which count as repair buffers, so the unit's figure moved
+and the power did not: the whole write-data path draws 1.386 mW in release 1.3
+and 1.342 mW in release 1.2's layout at the same rate. No change was made.
+
+Idle clk_dsp cycles
+~~~~~~~~~~~~~~~~~~~
+
+The workload has 2,287 idle clk_dsp edges of 14,581 (15.7%), every one before
+the first burst or after the last (``make idle-cycles``). Its 48 bursts
+follow each other at the minimum spacing, so no edge between bursts is idle.
+Gating the clk_dsp datapath registers in those edges would save about 0.78 mW
+of clock-pin power in the bench's set-up and drain, less the gates and a
+larger clk_dsp tree, and nothing under traffic, so the datapath is not gated.
+A phasor that stands still once the derotator closes its burst was built and
+proved, and it saved nothing, because the derotator's burst stays open
+through the invalid words after the last burst, and a later word of a burst
+needs the phasor to have turned through its gaps. It was taken out.
+
+Clock trees and setup margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the new netlist the tree builder's reserve for routing took up its whole
+skew bound of 30 ps, and it padded the branches: clk_adc reached 329 to 338 ps
+at the tree stage with 340 buffers. Bounded at 50 ps, below the specification's
+80 ps, it reached 284 to 295 ps, and the trees drew 0.09 mW less. The repair
+keeps about 8 ps beyond its margin, so a margin of 10 ps left the final layout
+at +19.7 ps against the aim of +10. The flow now repairs setup with 2 ps to
+spare after the tree and at global route, and the final layout reads about
++10 ps. Both changes together took the block from 59.02 to 58.87 mW.
+
+The aim of 58.5 mW was not reached. What is left above release 1.2's 58.52
+mW at this rate is the derotator's faster multiplies and the trees, whose
+size moves by up to 0.3 mW with any change of netlist or placement.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.3
+     - Release 1.3.1
+     - Limit or aim
+   * - Power under the workload
+     - 59.19 mW
+     - 58.87 mW
+     - 59.0 mW (aim 58.5)
+   * - Setup at SS, func and capture
+     - +23.3 ps
+     - +11.4 ps
+     - 0 (aim +10)
+   * - Hold at FF, worst mode
+     - +13.8 ps (shift)
+     - +9.9 ps (every mode)
+     - 0 (aim +8)
+   * - Hold at SS, worst mode
+     - +29.3 ps (shift)
+     - +27.0 ps (every mode)
+     - 0
+   * - Insertion at SS, clk_adc / clk_dsp
+     - 271.7 / 227.1 ps
+     - 288.0 / 218.7 ps
+     - 350 ps (aim 320)
+   * - Register skew at SS, clk_adc / clk_dsp
+     - 27.2 / 14.1 ps
+     - 21.6 / 25.5 ps
+     - 80 ps
+   * - Synthesized cells
+     - 60,444
+     - 60,152
+     - 
+   * - Routed instances
+     - 65,748
+     - 64,156
+     - 67,000
+   * - Standard-cell area
+     - 10,068.7 um2
+     - 9,905.4 um2
+     - 
+   * - Utilization at global placement
+     - 56.5%
+     - 56.17%
+     - 
+   * - SLVT share of the cells
+     - 11.51%
+     - 12.31%
+     - 28%
+   * - Static IR drop, VDD / VSS
+     - 1.02% / 1.39%
+     - 1.44% / 1.49%
+     - 3%
+
+The release 1.3.1 figures come from the clean-checkout sign-off of its commit
+(runs/2026-12-24_release_1_3_1.rst). Insertion delay and skew are read with
+sign-off's SPEF on the routed layout, registers only.
 
 Changes since the plan review
 -----------------------------
