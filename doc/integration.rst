@@ -7,23 +7,30 @@ bursts on its west edge on clk_adc, derotates them and sends them out of its
 east edge on clk_dsp 390 clk_dsp cycles later, with a register port and the
 test pins on its south edge.
 
-Release 1.3 is the 1.4 GHz grade of the block. Both fast clocks run at 714 ps,
-and the function is release 1.2's, peak-share test included. The RTL is
-release 1.2's with the ECO's patches folded in, implemented anew from
-synthesis to GDS and repaired by the ECO stage on the routed database.
-``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
-c44d01e gave SIGNOFF OPEN for ``vologda_cfo_1g4``. Sign-off passed 27 checks
-and failed the goal ``power_mw`` at 59.19 mW against the grade's 59.0 mW,
-which ``signoff/pending`` lists, so release 1.3 is not signed off. Every other
-target is met. The project's own checks passed on the routed netlist, and
-``make handoff`` built and checked the views below from the ECO stage's
-routed database (runs/2026-12-23_release_1_3.rst). The figures in these notes
-come from that run unless another run is named.
+Release 1.3.1 is the 1.4 GHz grade of the block with its power brought
+within the grade's budget. Both fast clocks run at 714 ps, and the function,
+register map and latency are release 1.3's. Two groups of clk_dsp registers
+that hold between bursts, the phasor lanes' copies of the step
+(``lane_step``) and the derotator's tag stages (``tag_stages``), are clocked
+through clock gates of their own, and the layout flow's settings were changed
+for power (Vologda-CFO specification, section Release 1.3.1: power recovery).
+The block was implemented anew from synthesis to GDS. The ECO stage on the
+routed database found setup and hold within its margins and changed no cell.
 
-Release 1.3 keeps the outline, the pins, their layers and their order, and
-the macro places and orientations of releases 1.0 to 1.2, so a chip floorplan
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 1ccbfae
+gave SIGNOFF PASS for ``vologda_cfo_1g4`` with no item pending, at 58.87 mW
+under the workload against the grade's 59.0 mW, so release 1.3.1 is signed off.
+The project's own checks passed on the routed netlist, among them the proofs of
+the two gated groups against release 1.3 (``make gate-proof``) and of the
+design at a peak-share ratio of 0 against release 1.1 (``make eco-proof``).
+``make handoff`` built and checked the views below from the ECO stage's routed
+database (runs/2026-12-24_release_1_3_1.rst). The figures in these notes come
+from that run unless another run is named.
+
+Release 1.3.1 keeps the outline, the pins, their layers and their order, and
+the macro places and orientations of releases 1.0 to 1.3, so a chip floorplan
 made for them takes it unchanged. Its placement, clock trees, scan chains,
-netlist, parasitics and timing views are new and replace release 1.2's.
+netlist, parasitics and timing views are new and replace release 1.3's.
 Figures that rest on the register-file macros' single typical timing view or
 on their estimated power are marked as estimates.
 
@@ -64,7 +71,7 @@ clock arrival at a reference register of the block, the register nearest the
 mean arrival of its clock, so balance the chip's clock tree so that the chip's
 launching and capturing registers see the clock when that register does. The
 timing models give that arrival as the clock pin's insertion delay, and
-section Clock arrivals gives it for release 1.3.
+section Clock arrivals gives it for release 1.3.1.
 
 .. list-table::
    :header-rows: 1
@@ -78,23 +85,23 @@ section Clock arrivals gives it for release 1.3.
    * - ``adc_*``
      - west
      - input delay 360 ps against clk_adc
-     - +85.6 ps
-     - +47.2 ps, +17.9 ps
+     - +66.2 ps
+     - +52.3 ps, +18.6 ps
    * - ``dsp_*``
      - east
      - output delay 400 ps against clk_dsp
-     - +63.7 ps
-     - +135.9 ps, +65.7 ps
+     - +69.5 ps
+     - +112.0 ps, +56.3 ps
    * - ``cfg_*`` inputs
      - south
      - input delay 4.5 ns against clk_cfg
-     - +4,744 ps
-     - +69.3 ps, +30.3 ps
+     - +4,760 ps
+     - +77.3 ps, +32.9 ps
    * - ``cfg_*`` outputs
      - south
      - output delay 4.5 ns against clk_cfg
-     - +5,251 ps
-     - +159.8 ps, +73.2 ps
+     - +5,258 ps
+     - +154.7 ps, +71.3 ps
    * - ``scan_in``, ``scan_out``
      - south
      - 4.5 ns each way against scan_clk, shift mode only
@@ -103,9 +110,9 @@ section Clock arrivals gives it for release 1.3.
 
 The port slacks come from ``make port-slack`` on the timing tables of
 sign-off's run of ``vologda_cfo_1g4``, with sign-off's parasitics. Each is the
-worst of func and capture, which read the same. The tightest are the west
-inputs' hold at FF (``adc_tag[3]``) and the east outputs' setup at SS
-(``dsp_data[187]``).
+worst of func and capture, which read the same. The tightest are both on the
+west inputs, the hold at FF (``adc_data[49]``) and the setup at SS
+(``adc_data[166]``).
 
 In shift mode every data port is timed against scan_clk with 4.5 ns each way.
 The worst slacks in the shift timing tables of the same sign-off run, read as
@@ -120,29 +127,29 @@ The worst slacks in the shift timing tables of the same sign-off run, read as
      - Worst hold slack at SS
      - Worst hold slack at FF
    * - ``adc_*``
-     - +4,967 ps
-     - +38.6 ps (``adc_data[8]``)
-     - +13.8 ps (``adc_tag[3]``)
+     - +4,937 ps
+     - +50.3 ps (``adc_data[101]``)
+     - +17.3 ps (``adc_data[49]``)
    * - ``dsp_*``
-     - +5,001 ps
-     - +110.3 ps
-     - +51.5 ps
+     - +4,985 ps
+     - +107.9 ps
+     - +52.4 ps
    * - ``cfg_*`` inputs
-     - +4,463 ps
-     - +33.1 ps (``cfg_addr[2]``)
-     - +33.2 ps (``cfg_write``)
+     - +4,484 ps
+     - +27.7 ps (``cfg_req``)
+     - +29.6 ps (``cfg_req``)
    * - ``cfg_*`` outputs
-     - +4,958 ps
-     - +173.8 ps
-     - +59.9 ps
+     - +4,956 ps
+     - +178.7 ps
+     - +62.8 ps
    * - ``scan_in``
-     - +4,922 ps
-     - +58.4 ps
-     - +24.5 ps
+     - +4,926 ps
+     - +34.8 ps
+     - +16.5 ps (``scan_in[33]``)
    * - ``scan_out``
-     - +4,803 ps
-     - +137.8 ps
-     - +66.3 ps
+     - +4,729 ps
+     - +170.3 ps
+     - +57.6 ps
 
 The resets and ``test_capture`` are timed by a bound of one period of the
 clock that takes them, and ``test_mode`` and ``scan_en`` are static in every
@@ -193,11 +200,13 @@ asynchronous to both.
 
 Sign-off applies a derate of 5% for on-chip variation (0.95 early, 1.05 late)
 and 10% on the register-file macros, whose only timing view is typical.
+The two clock gates that release 1.3.1 adds on clk_dsp, for ``lane_step`` and
+``tag_stages``, are inside the block and need nothing from the chip.
 
 Clock arrivals
 ~~~~~~~~~~~~~~
 
-Every figure below is measured on the routed layout of release 1.3 from the
+Every figure below is measured on the routed layout of release 1.3.1 from the
 block's clock pin, driven by BUFx2_ASAP7_75t_R.
 
 ``make handoff`` measured the clock at the budgets' reference registers
@@ -214,17 +223,17 @@ reference register:
      - TT, early to late
      - FF, early to late
    * - clk_adc
-     - 225.3 to 267.1 ps
-     - 174.5 to 206.5 ps
-     - 147.4 to 175.0 ps
+     - 233.9 to 276.3 ps
+     - 182.1 to 214.1 ps
+     - 155.0 to 180.8 ps
    * - clk_dsp
-     - 178.7 to 213.5 ps
-     - 133.6 to 159.2 ps
-     - 110.3 to 130.9 ps
+     - 170.3 to 204.3 ps
+     - 131.0 to 156.3 ps
+     - 110.3 to 131.2 ps
    * - clk_cfg
-     - 89.7 to 109.1 ps
-     - 68.0 to 82.0 ps
-     - 56.4 to 67.2 ps
+     - 88.8 to 108.0 ps
+     - 67.9 to 81.9 ps
+     - 56.9 to 67.9 ps
 
 ``make measure`` read the whole fast trees with sign-off's SPEF at SS and FF,
 without the derates, because insertion delay and skew are nominal figures.
@@ -245,29 +254,28 @@ clock pin of the domain, the controllers' own flip-flops included.
      - clk_dsp, SS
      - clk_dsp, FF
    * - Register clock pins
-     - 242.2 to 269.4 ps
-     - 154.4 to 176.0 ps
-     - 197.1 to 211.2 ps
-     - 119.7 to 131.3 ps
+     - 255.3 to 276.9 ps
+     - 165.9 to 181.9 ps
+     - 189.1 to 214.6 ps
+     - 115.8 to 132.6 ps
    * - Skew among them (limit 80 ps)
-     - 27.2 ps
      - 21.6 ps
-     - 14.1 ps
-     - 11.6 ps
+     - 16.1 ps
+     - 25.5 ps
+     - 16.8 ps
    * - Macro clock pins
-     - 201.3 to 251.7 ps
-     - 132.1 to 167.5 ps
-     - 202.8 to 219.5 ps
-     - 126.9 to 143.6 ps
+     - 186.7 to 247.1 ps
+     - 125.0 to 166.3 ps
+     - 153.6 to 218.7 ps
+     - 97.7 to 149.6 ps
    * - Insertion delay (limit 350 ps)
-     - 271.7 ps
-     - 176.0 ps
-     - 227.1 ps
-     - 143.6 ps
+     - 288.0 ps
+     - 184.4 ps
+     - 218.7 ps
+     - 149.6 ps
 
-At SS the latest pin of each fast clock is a flip-flop of its own clock
-controller, and at FF the latest clk_dsp pin is a delay-line macro's read
-clock.
+At both corners the latest clk_adc pin is a flip-flop of its own clock
+controller, and the latest clk_dsp pin is a delay-line macro's read clock.
 
 Resets
 ------
@@ -331,8 +339,8 @@ There are 40 chains, ``scan_in[39:0]`` to ``scan_out[39:0]``, stitched by
 location after global placement and again leaf by leaf after the clock tree.
 Each lies within one clock domain. The chains invert, because the library's
 scan flip-flop has only an inverted output, so compare the shifted data with
-the number of inversions along each chain. Release 1.3 was stitched anew, so
-take its chains from its own netlist and not from an earlier release's.
+the number of inversions along each chain. Release 1.3.1 was stitched anew,
+so take its chains from its own netlist and not from an earlier release's.
 
 .. list-table::
    :header-rows: 1
@@ -349,11 +357,11 @@ take its chains from its own netlist and not from an earlier release's.
    * - clk_dsp
      - 11
      - 288 or 289
-     - 7, 9, 31 to 39
+     - 21, 23, 25, 26, 28 to 33, 38
    * - clk_cfg
      - 1
      - 188
-     - 3
+     - 2
 
 The longest chain shifts in 289 cycles, 2.9 us at 100 MHz. The layout flow's
 stitch step lists every chain with its ports, domain and length, and
@@ -364,16 +372,16 @@ Power
 
 The block has one supply (VDD, 0.7 V typical) and one ground (VSS). Under the
 testbench's workload run (16 samples a cycle at 1.4 GHz in both fast domains,
-with the estimator clock-gated between bursts and the side ring, burst table
-and ingress counters clocked only when written) sign-off's power check reads
-59.19 mW at the typical corner, func mode. This is 0.19 mW over the grade's
-budget of 59.0 mW, the one target that release 1.3 misses. Of the total,
-27.63 mW are the register-file macros. Because the macros have no
-characterized power, 27.44 mW of that are the specification's estimates of
-2.5 mW per delay-line macro and 1.0 mW per bin macro, scaled by 1.40/1.25 to
-the faster clocks, and the rest is the macro instances' own rows in sign-off's
-power table. The activity comes from a simulation without cell delays, so
-glitch power is left out. Plan for the whole figure as an estimate.
+with the estimator clock-gated between bursts, the side ring, burst table and
+ingress counters clocked only when written, and ``lane_step`` and
+``tag_stages`` clocked only around a start word) sign-off's power check reads
+58.87 mW at the typical corner, func mode, within the grade's budget of
+59.0 mW. Of the total, 27.62 mW are the register-file macros. Because the
+macros have no characterized power, 27.44 mW of that are the specification's
+estimates of 2.5 mW per delay-line macro and 1.0 mW per bin macro, scaled by
+1.40/1.25 to the faster clocks, and the rest is the macro instances' own rows
+in sign-off's power table. The activity comes from a simulation without cell
+delays, so glitch power is left out. Plan for the whole figure as an estimate.
 
 Feed the block from a micro-bump array over it, each rail on its own 40 um
 pitch across the whole block, with the VSS pads half a pitch from the VDD
@@ -395,19 +403,21 @@ block.
      - Limit
      - Share of the limit used
    * - VDD
-     - 1.02% (7.1 mV)
+     - 1.44% (10.1 mV)
      - 3%
-     - 34%
+     - 48%
    * - VSS
-     - 1.39% (9.7 mV)
+     - 1.49% (10.4 mV)
      - 3%
-     - 46%
+     - 50%
 
-The drops are those of sign-off's static IR check on the release 1.3 layout.
-The worst VDD point is a delay-line macro's read clock pin, and the worst VSS
-point is a transport register of the delay line's read side. The 3% per rail
-is the block's own share of the drop, from the bump pads down to its cells. The drop in the bumps, package and board adds to it and must fit
-the chip's own share. The drop figures rest on the macros' power estimates.
+The drops are those of sign-off's static IR check on the release 1.3.1
+layout. The worst VDD point is a repair buffer that drives a write address bit
+of the delay-line macros, at (173.0, 88.3) um, and the worst VSS point is an
+inverter of derotator lane 7, at (136.4, 9.2) um. The 3% per rail is the
+block's own share of the drop, from the bump pads down to its cells. The drop
+in the bumps, package and board adds to it and must fit the chip's own share.
+The drop figures rest on the macros' power estimates.
 
 Hand-off views
 --------------
@@ -448,7 +458,7 @@ after the sign-off run and the project's own checks.
        ``vologda_cfo_FF.spef``
      - Parasitics of the routed block for flat timing with the netlist,
        copied from the final step's extraction, which OpenROAD's extractor
-       writes as sign-off's does. In the release 1.3 run each file equals
+       writes as sign-off's does. In the release 1.3.1 run each file equals
        sign-off's own extraction of the corner but for its date line. The
        kit's extraction rules hold one model, so the three files carry the
        same parasitics.
@@ -483,7 +493,7 @@ chip level in OpenSTA, with the specification's budgets, BUFx2_ASAP7_75t_R on
 every input, 4 fF on every output and the clocks at 714 ps. The model's worst
 setup and hold slack of each port group must lie within 5 ps above and 10 ps
 below the block's own, which the same build times flat at that corner in a
-session of its own, with the hand-off SPEF. Every figure of the release 1.3
+session of its own, with the hand-off SPEF. Every figure of the release 1.3.1
 run passed, as the table shows (the block's slack, with the model's slack less
 the block's in parentheses, so a positive difference is optimistic):
 
@@ -498,51 +508,51 @@ the block's in parentheses, so a positive difference is optimistic):
      - FF
    * - ``adc_*``
      - setup
-     - 86.56 ps (+0.47)
-     - 163.22 ps (+0.36)
-     - 201.78 ps (+0.31)
+     - 66.66 ps (+0.52)
+     - 154.28 ps (+0.40)
+     - 201.82 ps (+0.36)
    * - ``adc_*``
      - hold
-     - 48.22 ps (+0.54)
-     - 30.94 ps (+0.34)
-     - 17.45 ps (+0.22)
+     - 52.66 ps (+0.57)
+     - 30.10 ps (+0.38)
+     - 19.10 ps (+0.22)
    * - ``dsp_*``
      - setup
-     - 48.77 ps (-0.45)
-     - 126.60 ps (-0.73)
-     - 168.90 ps (-0.88)
+     - 61.50 ps (-5.74)
+     - 129.95 ps (+0.42)
+     - 176.32 ps (-4.38)
    * - ``dsp_*``
      - hold
-     - 120.90 ps (-2.20)
-     - 80.24 ps (-0.26)
-     - 55.86 ps (+0.45)
+     - 97.23 ps (-3.78)
+     - 67.81 ps (-4.87)
+     - 46.69 ps (-1.79)
    * - ``cfg_*`` inputs
      - setup
-     - 4,744.70 ps (+0.49)
-     - 4,988.29 ps (+0.38)
-     - 5,122.09 ps (+0.34)
+     - 4,755.38 ps (+0.40)
+     - 4,996.57 ps (+0.29)
+     - 5,124.57 ps (+0.26)
    * - ``cfg_*`` inputs
      - hold
-     - 55.04 ps (+0.58)
-     - 33.28 ps (+0.36)
-     - 23.59 ps (+0.21)
+     - 77.55 ps (+0.53)
+     - 48.19 ps (+0.32)
+     - 33.02 ps (+0.21)
    * - ``cfg_*`` outputs
      - setup
-     - 5,246.10 ps (+1.12)
-     - 5,324.09 ps (+0.43)
-     - 5,367.11 ps (+0.14)
+     - 5,257.46 ps (-3.71)
+     - 5,332.23 ps (-2.70)
+     - 5,373.91 ps (-2.31)
    * - ``cfg_*`` outputs
      - hold
-     - 155.05 ps (-1.04)
-     - 101.16 ps (-0.86)
-     - 70.37 ps (-0.60)
+     - 149.82 ps (-1.10)
+     - 97.94 ps (-0.90)
+     - 68.25 ps (-0.67)
 
 The block's figures here differ from those of Ports and budgets, because
 sign-off times the ports with another timer and picks other reference
 registers in its own session (runs/2026-12-22_timing_models.rst). Against
-sign-off's figures the models read up to 17.2 ps less slack (``dsp_*`` hold at
-SS, 118.70 against 135.9 ps) and at most 1.6 ps more (``adc_*`` hold at SS,
-48.76 against 47.2 ps). A model may read less slack than the block, because
+sign-off's figures the models read up to 18.6 ps less slack (``dsp_*`` hold at
+SS, 93.45 against 112.0 ps) and at most 1.0 ps more (``adc_*`` setup at SS,
+67.19 against 66.2 ps). A model may read less slack than the block, because
 the block credits clock reconvergence between its reference register and its
 port registers, which your registers can't share. The models hold no shift or
 capture timing, so time those modes flat.
@@ -561,7 +571,7 @@ untimed. The SDC files therefore hold no clock gate pin high. In func mode
 ``test_mode`` is held low only at the shared select of the clock muxes, not at
 the port, because a low ``test_mode`` holds both clock controllers' gates
 open. In shift mode ``scan_en`` is held high at its other loads, and the test
-enables of the clock gates (60 in release 1.3) are left free. Each of these
+enables of the clock gates (62 in release 1.3.1) are left free. Each of these
 case values keeps the reason from the block's constraints, followed by the
 reason for the move. A free enable adds only the gate's enable check, which
 in func mode reads the same slack as in capture. If your chip-level
@@ -577,8 +587,8 @@ when the SDC does not read, when it finds no register or when its report is
 missing. ``make handoff-bad`` shows it failing on a func SDC that holds
 ``test_mode`` low at the port, as release 1.0 did, on a shift SDC that holds
 ``scan_en`` high at the port, and on an SDC with a line that is no command.
-In the release 1.3 run the first two bad inputs left 11,210 and 7,521 of the
-11,423 register clock pins unclocked, the third did not read, and the
+In the release 1.3.1 run the first two bad inputs left 11,211 and 7,687 of the
+11,424 register clock pins unclocked, the third did not read, and the
 hand-off's own SDC files clocked every pin in each mode. The table gives
 those counts beside the counts for the SDC files that release 1.0 delivered,
 which the same check, run by hand on release 1.0's routed database, found
@@ -590,29 +600,29 @@ among its 11,315 register clock pins.
 
    * - Mode
      - Clocked, release 1.0 SDC on release 1.0
-     - Clocked, release 1.3 SDC
-     - Clocks at the register clock pins, release 1.3 SDC
+     - Clocked, release 1.3.1 SDC
+     - Clocks at the register clock pins, release 1.3.1 SDC
    * - func
      - 205 of 11,315
-     - 11,423 of 11,423
-     - clk_adc 8,017, clk_dsp 3,203, clk_cfg 203
+     - 11,424 of 11,424
+     - clk_adc 8,017, clk_dsp 3,204, clk_cfg 203
    * - shift
      - 5,634 of 11,315
-     - 11,423 of 11,423
-     - scan_clk 11,413, clk_adc 5, clk_dsp 5 (the controllers' own flops)
+     - 11,424 of 11,424
+     - scan_clk 11,414, clk_adc 5, clk_dsp 5 (the controllers' own flops)
    * - capture
      - 11,315 of 11,315
-     - 11,423 of 11,423
-     - clk_adc 8,017, clk_dsp 3,203, clk_cfg 203
+     - 11,424 of 11,424
+     - clk_adc 8,017, clk_dsp 3,204, clk_cfg 203
 
 The abstract's pin shapes and layers equal those of the routed layout, and
 its obstructions cover every routing layer that the layout uses.
-``make handoff`` checks both, and in the release 1.3 run it compared all 571
+``make handoff`` checks both, and in the release 1.3.1 run it compared all 571
 pins and found M1 to M9 covered. ``make handoff-bad`` shows every check
 failing on a damaged view.
 
 The zero-delay simulation of the routed netlist in which each controller gives
 exactly two full pulses per capture request, and clk_cfg one, with no runt
 pulse entering or leaving capture, is ``make pulses`` on the routed netlist.
-``make signoff`` runs it, and it passed in the release 1.3 run with both fast
+``make signoff`` runs it, and it passed in the release 1.3.1 run with both fast
 clocks at 714 ps.
