@@ -52,6 +52,11 @@ Release 1.2, clean checkout   24baf6f  GDS                 +35.7    0        +2.
 1.3 e7: t7 and its ECO        working  GDS                 +34.8    0        +17.5 sh.  1         0      10,120 um2
 1.3 t12: margins 10, 12 ps    working  GDS                 +23.3 f  0        +11.0 f    8         0      --
 Release 1.3, clean checkout   c44d01e  GDS                 +23.3    0        +13.8 sh.  8         0      10,069 um2
+1.3.1 t1: hold margins        working  GDS                 +24.5 f  0        +9.5 f     6         0      --
+1.3.1 t3: fitted estimate     working  GDS                 +21.4 f  0        +9.6 f     0         0      --
+1.3.1 t4: clk_dsp gates       working  GDS                 +19.7 f  0        +9.5 f     0         0      --
+1.3.1 v8: skew 50, margin 2   working  GDS                 +10.9 f  0        +9.9 f     0         0      --
+1.3.1, clean checkout         1ccbfae  GDS                 +11.4    0        +9.9       0         0      9,905 um2
 ============================  =======  ==================  =======  =======  =========  ========  =====  =========
 
 Records
@@ -81,6 +86,7 @@ Records
 * The flow's timing against sign-off's, traced to the parasitics: `2026-12-23_flow_parasitics.rst`_
 * The flow's extraction corrected, and the global-route estimate: `2026-12-23_extraction.rst`_
 * Release 1.3, the 1.4 GHz grade: `2026-12-23_release_1_3.rst`_
+* Release 1.3.1, power recovery: `2026-12-24_release_1_3_1.rst`_
 
 .. _2026-12-22_first_synthesis.rst: 2026-12-22_first_synthesis.rst
 .. _2026-12-22_first_placement.rst: 2026-12-22_first_placement.rst
@@ -105,8 +111,9 @@ Records
 .. _2026-12-23_flow_parasitics.rst: 2026-12-23_flow_parasitics.rst
 .. _2026-12-23_extraction.rst: 2026-12-23_extraction.rst
 .. _2026-12-23_release_1_3.rst: 2026-12-23_release_1_3.rst
+.. _2026-12-24_release_1_3_1.rst: 2026-12-24_release_1_3_1.rst
 
-The pictures ``placement.png`` (release 1.3's placed design) and
-``layout.png`` (release 1.3's routed layout after the ECO stage), both from the
-clean checkout of c44d01e, are drawn by OpenROAD from the DEF at 0.2 um a
+The pictures ``placement.png`` (release 1.3.1's placed design) and
+``layout.png`` (release 1.3.1's routed layout after the ECO stage), both from
+the clean checkout of 1ccbfae, are drawn by OpenROAD from the DEF at 0.2 um a
 pixel and reduced to 16 colours by ``make runs-pictures``.

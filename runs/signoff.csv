@@ -34,16 +34,16 @@ vologda_cfo-eco,wire_length_um,343474
 vologda_cfo_1g4,bench_latency_max_cycles,390
 vologda_cfo_1g4,bench_latency_spread_cycles,0
 vologda_cfo_1g4,bench_samples_per_cycle,16
-vologda_cfo_1g4,cell_area_um2,10068.7
+vologda_cfo_1g4,cell_area_um2,9905.45
 vologda_cfo_1g4,core_area_um2,22873.1
 vologda_cfo_1g4,die_area_um2,24273.3
 vologda_cfo_1g4,excepted_endpoints,812
 vologda_cfo_1g4,exceptions,23
-vologda_cfo_1g4,hold_slack_ns,0.013779
+vologda_cfo_1g4,hold_slack_ns,0.009902
 vologda_cfo_1g4,max_delays_ns,10.714
 vologda_cfo_1g4,period_ns,0.714
-vologda_cfo_1g4,power_mw,59.1916
-vologda_cfo_1g4,setup_slack_ns,0.023303
-vologda_cfo_1g4,synth_cells,60444
-vologda_cfo_1g4,timed_endpoints,71510
-vologda_cfo_1g4,wire_length_um,352046
+vologda_cfo_1g4,power_mw,58.873
+vologda_cfo_1g4,setup_slack_ns,0.01142
+vologda_cfo_1g4,synth_cells,60152
+vologda_cfo_1g4,timed_endpoints,71522
+vologda_cfo_1g4,wire_length_um,345186
