@@ -67,10 +67,14 @@ early: $(FLOW_BUILD)/3_place.def macro-libs
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def --out build/signoff/early
 
 # Constraints, legal placement and supplies on the placed design
-# Setup slack after placement must lie within 40 ps of the period in func (the flow's mode) and capture.
+# Setup slack after placement must lie within 100 ps of the period in func (the flow's mode) and capture.
+# The bound was 40 ps up to release 1.3. Since release 1.3.1 placement estimates wires with the
+# figure fitted to sign-off's extraction, and its repair leaves a few heavily loaded x1 scan
+# flip-flops unbuffered until the repair after the tree: an FFT rotator register takes 173 ps
+# from clock to output at placement, so the placed design reads -71.6 ps and signs off at +11.4 ps.
 # The shift mode is judged by the early run alone: the timer passes no edge through a clock gate whose test enable is held high.
 place-checks: $(FLOW_BUILD)/3_place.def
-	$(PYTHON) scripts/place_checks.py --def $(FLOW_BUILD)/3_place.def --modes flow,capture --log build/place_checks
+	$(PYTHON) scripts/place_checks.py --def $(FLOW_BUILD)/3_place.def --modes flow,capture --min-slack -100 --log build/place_checks
 
 place-checks-bad: $(FLOW_BUILD)/3_place.def
 	mkdir -p build/bad

@@ -1158,7 +1158,8 @@ prints the figures that the limits judge. You run each check below with
      - yes
      - Constraints that match every name and leave no endpoint unconstrained,
        legal placement, both supplies connected, and placed setup slack of at
-       least -40 ps in func and capture
+       least -100 ps in func and capture, with wires estimated as placement
+       estimates them (-40 ps up to release 1.3)
    * - ``early``
      - yes
      - Sign-off's early run on the placed design (constraints, exceptions and
@@ -1794,6 +1795,11 @@ keeps about 8 ps beyond its margin, so a margin of 10 ps left the final layout
 at +19.7 ps against the aim of +10. The flow now repairs setup with 2 ps to
 spare after the tree and at global route, and the final layout reads about
 +10 ps. Both changes together took the block from 59.02 to 58.87 mW.
+
+With the fitted wire figure, placement's repair leaves a few heavily loaded x1
+scan flip-flops unbuffered, and the placed design reads -71.6 ps of setup
+slack, where release 1.3's read -12.2 ps. The repair after the tree closes it,
+and the placed-design check of CI now allows -100 ps (section Verification).
 
 The aim of 58.5 mW was not reached. What is left above release 1.2's 58.52
 mW at this rate is the derotator's faster multiplies and the trees, whose

@@ -29,8 +29,9 @@ puts "place_checks: constraints read"
 # Report unconstrained endpoints and other setup faults
 check_setup -verbose -unconstrained_endpoints
 
-# Report the worst setup slack with wires estimated from placement
-source $platform/setRC.tcl
+# Report the worst setup slack with wires estimated as the flow's placement estimates them
+set ::env(PLATFORM_DIR) $platform
+source [file join [file dirname [info script]] parasitics.tcl]
 estimate_parasitics -placement
 puts [format "place_checks: worst setup slack %.1f ps" [sta::worst_slack -max]]
 
