@@ -272,6 +272,15 @@ refinement-mutant proofs, the proofs against releases 1.1 and 1.3, the leaf
 rule, and the hand-off views with their checks, each with its bad input
 (runs/excerpts/signoff_release_1_3_1.txt, own_checks_release_1_3_1.txt).
 
+``signoff run signoff/vologda_cfo_1g4.toml --release`` on the same results,
+with its own output folder (05:07 to 05:24), gave::
+
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS vologda_cfo_1g4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+(runs/excerpts/release_run_1_3_1.txt).
+
 Two clean runs came before it. The run of b41c4c4 passed 27 checks and failed
 the goals only because ``signoff/pending`` still held release 1.3's power row::
 
