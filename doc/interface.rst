@@ -573,13 +573,14 @@ Register map
      - RO
      - adc
      - 0
-     - [15:0] descriptors completed as missing
+     - [15:0] descriptors completed as missing, saturating in the ECO level
    * - 0x1C
      - ADC_SPACING
      - RO
      - adc
      - 0
-     - [15:0] start words less than 256 cycles after the previous one
+     - [15:0] start words less than 256 cycles after the previous one,
+       saturating in the ECO level
    * - 0x20
      - LAST_EST
      - RO
@@ -605,7 +606,8 @@ Register map
      - RO
      - dsp
      - 0
-     - [15:0] realignments of the read side after a slip
+     - [15:0] realignments of the read side after a slip, saturating in the
+       ECO level
    * - 0x34
      - PEAK_SHARE
      - RW
@@ -613,9 +615,16 @@ Register map
      - 0
      - [3:0] ratio r of the peak-share test, 0 switches it off
 
-Bits not listed read 0. The counters wrap at 2^16. ``LAST_EST`` and
-``LAST_PEAK`` change together whenever a descriptor completes, and
-``ADC_MISSING`` counts the completions with status missing.
+Bits not listed read 0. ``ADC_BURSTS`` and ``DSP_BURSTS`` wrap at 2^16. The
+error counters ``ADC_MISSING``, ``ADC_SPACING`` and ``DSP_SLIPS`` wrap at 2^16
+in release 1.4's base level (``vologda_cfo_1g4``) and in earlier releases. In
+release 1.4's ECO level (``vologda_cfo_1g4-meco``) they saturate at 0xFFFF
+and hold that value until a reset of their domain clears them to 0, because
+software that reads the error counts seldom cannot tell a wrapped count from a
+small one. Two missing completions in one cycle at 0xFFFE also give 0xFFFF.
+
+``LAST_EST`` and ``LAST_PEAK`` change together whenever a descriptor
+completes, and ``ADC_MISSING`` counts the completions with status missing.
 
 * A burst that the estimator refused, or that starts while fixed_enable is 1,
   completes at its start word. ``LAST_PEAK`` then reads 0.

@@ -1869,6 +1869,194 @@ The release 1.3.1 figures come from the clean-checkout sign-off of its commit
 (runs/2026-12-24_release_1_3_1.rst). Insertion delay and skew are read with
 sign-off's SPEF on the routed layout, registers only.
 
+Release 1.4: spare cells and a metal-only ECO
+---------------------------------------------
+
+Release 1.4 keeps release 1.3.1's function, outline (216.108 by 112.320 um),
+pins, pin order, macro places and targets, and adds spare cells to its base
+layers, so that a later change of function can be made in metal alone. It has
+two levels, both built from main and both signed off against the same limits:
+
+* ``vologda_cfo_1g4``, the base: release 1.3.1 with spare modules placed by the
+  flow.
+* ``vologda_cfo_1g4-meco``, the base's routed database with ``ADC_MISSING``,
+  ``ADC_SPACING`` and ``DSP_SLIPS`` made to saturate at 0xFFFF from spare
+  cells and new wiring alone (Vologda-CFO interface, Register map). It is
+  the revision for chip integration.
+
+Spare modules
+~~~~~~~~~~~~~
+
+The changes that this block is likely to need once its base layers are made
+are small: counter and compare logic on the register port's status paths,
+control muxes and enables, a few registers, and hold delay on fast-clock paths.
+A spare module holds one set of cells for such a change, all RVT, the
+threshold of most of the logic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - Cell
+     - Count
+     - For
+   * - OR2x2
+     - 4
+     - Forcing a register's next value to one (saturate, set, hold at all
+       ones). A 16-bit status register takes one gate a bit, so four modules
+       serve one register
+   * - AND2x2
+     - 2
+     - Forcing a next value to zero (clear) or qualifying an enable
+   * - NOR3x1
+     - 2
+     - Three bits of an all-ones compare read from the flip-flops' QN, or an
+       event qualified by a reset
+   * - AND4x1
+     - 1
+     - Gathering four compare groups or four conditions
+   * - NAND2x1, NOR2x1, NAND3x1
+     - 1 each
+     - Decodes and enables
+   * - AOI22x1, OAI22x1
+     - 1 each
+     - And-or logic of a control path in one stage
+   * - AO22x1
+     - 1
+     - A 2:1 mux with one of the inverters (the kit has no mux cell)
+   * - XOR2x1
+     - 1
+     - An equality compare, a toggle or an incrementer bit
+   * - INVx2
+     - 2
+     - Polarity, and a mux's select
+   * - BUFx2
+     - 1
+     - A new net that is long or loaded
+   * - SDFHx1
+     - 1
+     - A register, of the scan type that the design uses
+   * - HB1xp67
+     - 1
+     - Hold delay on a fast-clock path
+   * - TIELOx1
+     - 1
+     - The module's tie
+
+A module has 22 cells in two rows about 4.9 um wide. Its cells are named
+``spare_NNN_ROLE`` (for example ``spare_017_or2a``) and its tie net
+``spare_NNN_tie_net``, so that an ECO and sign-off's configuration find them
+by name.
+
+Every input of a module's cells, the flip-flop's CLK, D, SI and SE among them,
+is tied to the module's own TIELOx1, which stands within 6 um of each cell it
+ties. Outputs are left open. With its clock tied low the spare flip-flop is
+outside the clock trees, and it is outside the scan chains, which are stitched
+before the spares exist and restitched after the tree without them. A spare
+flip-flop that an ECO uses must be given a clock and a place in a chain by that
+ECO.
+
+Where the modules stand
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Module centres lie on a lattice of 21.6 by 16.2 um (400 sites by 60 rows)
+from the core's corner, and on a lattice of half that pitch over the register
+file's and the burst table's cells (the middle half of each unit's placed
+cells, grown by half a pitch), where the register port, its control copies,
+status snapshots and the status counters stand. A point takes a module where at
+least 40 cells are placed within its pitch box after global placement, so that
+empty ground and macros get none, and where both rows fit clear of the macros,
+their 2 um halos, the tap cells, an 8 um channel beside each macro's pin edge
+and a 12 um band along the west and east edges. A module steps aside by up to
+4 um to fit. The channels are kept free because release 1.3's global routes
+were short of M6 tracks beside the south delay-line pair's pin edges (section
+Global-route overflow). The bands are kept free for the port buffers: with
+modules 6.5 um from the east edge the output buffers stood further from their
+pins and drew 0.10 mW more. Where the lattice is whole a placed cell lies
+within about 14 um of a module.
+
+The flow places the modules in one scripted stage (flow/spares.tcl) at a fixed
+point: after global placement and scan stitching, before placement's repair.
+They are placed FIRM, so detailed placement, repair and the tree builder never
+move them, and every spare but the flip-flop is marked dont_touch, so repair
+neither sizes nor uses them. The flip-flop is left free because the tree
+builder stops on a dont_touch register. Tie sharing leaves each module's tie
+as it is. The floorplan check (``make check-floorplan``) holds every module to
+its cells, its tie reach, its open outputs and its fixed places.
+
+Metal-only ECO procedure
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change of function on the base is made in these steps, which the saturating
+counters followed:
+
+#. Specify it in the interface and here.
+#. Write the RTL change as a patch in eco/meco/. ``make meco-synth`` patches a
+   copy of the sources and synthesizes it. That netlist is the reference of
+   sign-off's equivalence check (files.synth), and none of its cells enters the
+   layout.
+#. Write the edit in flow/meco.tcl as gates taken from the spares. The stage
+   (``make meco``) starts from the base's routed database
+   (build/eco/flow/6_final.odb), its constraints and its final extraction. It
+   finds the registers by name, takes the free spare of each kind nearest to
+   where it is needed, cuts the spare's inputs from its tie, connects them,
+   destroys the wiring of every net whose pins changed (tie nets included) and
+   routes those nets again, globally and then in detail. Fill stays. The stage
+   stops if any cell was added, removed, moved or resized.
+#. Close timing with spare cells (a BUFx2 on a long net, an HB1xp67 for hold)
+   and wiring alone, never by a repair that inserts or resizes cells. The
+   stage times the edit on the global routes of the changed nets and the base's
+   extraction elsewhere, and the level's sign-off on its own extraction.
+#. Sign it off with signoff/vologda_cfo_1g4_meco.toml, whose [frozen] table
+   starts from the base's routed database and keeps base_layers, pins,
+   pin_order and outline, and add a [[fault]] that plants the old function
+   back.
+#. Run the function's own test at RTL and on the routed netlist, and record
+   the spares used and left, the frozen figures and the timing before and
+   after.
+
+Saturating counters
+~~~~~~~~~~~~~~~~~~~
+
+``ADC_SPACING`` and ``DSP_SLIPS`` step by at most 1 a cycle, so they saturate
+by holding at all ones, as the RTL patch does. The edit gates the net that
+enables the count with an all-ones compare, where that net enters the
+counter's own logic, and leaves the carry chain as it is. The stage finds the
+net by constant propagation in the timer: with every bit at one and the reset
+inactive, one value of it must make every next bit one, and with the reset
+active the same value must leave every next bit zero, so that a reset still
+clears a held count. It takes the first such net back from the D pins whose
+loads lead to the counter alone, and moves all of its loads to the gated net.
+The compare reads the flip-flops' QN: five NOR3s give bits 15 to 1 three at a
+time, an INVx2 gives bit 0, and two AND4s gather them. An OR2 or an AND2 with
+an INVx2 then gates the net, as its holding value requires.
+
+``ADC_MISSING`` steps by 0, 1 or 2 a cycle, and a count of 0xFFFE that takes
+two completions at once must become 0xFFFF, which no hold gives. It is forced
+to all ones when bits 15 to 1 are ones and either bit 0 is one or the next
+count's bit 1 is zero, outside reset, because 0xFFFE + 2 shows as a 0 in bit 1
+of the next count, where 0xFFFE + 0 and 0xFFFE + 1 keep it 1:
+
+  saturate = ~reset & Q[15] & ... & Q[1] & (Q[0] | ~next[1])
+
+Each next bit is ORed with it at the register's D pin. The compare and the
+reset form an early term through two AND4s. Only NAND2(QN[0], next[1]) =
+Q[0] | ~next[1] waits for the count's adder, and it enters last through an
+AND2x2 that drives eight of the OR2s itself, one AND2x2 for each half of the
+bits. The reset term is taken from the leaf of the write side's reset tree
+nearest the counter, inverted by a spare INVx2 where its polarity needs it.
+The OR2s go to the bits in the order of their slack before the edit, the least
+first, so that the bits at the end of the longest carry chains take the
+nearest ones.
+
+Synthesis stores these counters true behind QN, so D carries the next count.
+The stage reads each bit's polarity from D with the domain's reset held (the
+count is zero in reset) and stops on a bit stored the other way, or where no
+holding net is found. It routes the changed nets, and ``make meco`` fails where
+the final step's extraction of the routed layout shows negative setup or hold
+slack, since the stage's own estimate reads the changed nets on their global
+routes.
+
 Changes since the plan review
 -----------------------------
 
