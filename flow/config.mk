@@ -51,10 +51,23 @@ export MAX_ROUTING_LAYER  = M7
 
 # Placement
 export PLACE_DENSITY          = 0.62
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/global_place_post.tcl
+# Spare-cell modules, placed after global placement at this pitch (um) over the core,
+# and at half of it over the middle half of the register file's and the burst table's
+# cells grown by half a pitch, wherever the ground around a point holds at least
+# SPARE_MIN_CELLS placed cells. None go within SPARE_PIN_CHANNEL um of a macro's pin side.
+export SPARE_PITCH          = 21.6 16.2
+export SPARE_CONTROL_UNITS  = u_regfile u_burst_table
+export SPARE_MIN_CELLS      = 40
+export SPARE_PIN_CHANNEL    = 8
+# Width of the bands along the west and east port edges that hold no module (um)
+export SPARE_PORT_BAND      = 12
+# Distance from a spare module's tie cell to each cell it ties, which the floorplan check holds (um)
+export SPARE_TIE_REACH      = 6
 # The floorplan's stock step gives every tied pin a tie cell of its own, and the core is
 # sized with them. Ties are shared once the cells are placed, so the outline stays.
 export PRE_RESIZE_TCL         = $(FLOW_SCRIPTS)/ties.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # Clock tree, routing and final settings
 # They stand apart, so that a change to them leaves the floorplan and placement as they are.

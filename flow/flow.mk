@@ -15,7 +15,8 @@ flow_netlist  := $(flow_build)/synth/vologda_cfo.v
 flow_sdc_all   = $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.sdc))
 flow_scripts   = $(addprefix $(flow_dir)/,config.mk config_route.mk parasitics.tcl clock_domains.tcl)
 flow_floorplan = $(addprefix $(flow_dir)/,dont_use.tcl floorplan.tcl scan_swap.tcl pins.tcl pdn.tcl)
-flow_place     = $(addprefix $(flow_dir)/,scan_stitch.tcl ties.tcl stage_report.tcl report.tcl)
+flow_place     = $(addprefix $(flow_dir)/,global_place_post.tcl scan_stitch.tcl spares.tcl ties.tcl stage_report.tcl report.tcl)
+flow_place    += $(flow_dir)/place_repair.tcl
 flow_cts       = $(addprefix $(flow_dir)/,config_route.mk clock_tree.tcl cts_prepare.tcl cts.tcl scan_leaves.tcl shift_hold.tcl report.tcl)
 flow_grt       = $(addprefix $(flow_dir)/,global_route.tcl layer_rc.tcl route_layers.tcl global_route_report.tcl shift_hold.tcl report.tcl)
 flow_route     = $(addprefix $(flow_dir)/,fill.tcl stage_report.tcl)
@@ -173,11 +174,28 @@ check-floorplan: $(FLOW_BUILD)/3_place.odb
 	$(flow_check) --def $(FLOW_BUILD)/3_3_place_gp.def
 	$(flow_check) --def $(FLOW_BUILD)/3_place.def --legal
 
-# See the check fail on a layout with one delay-line macro turned to face away from its channel
+# See the check fail on a layout with one delay-line macro turned to face away from its channel,
+# and on one with a spare input cut from its tie
 check-floorplan-bad: $(FLOW_BUILD)/3_3_place_gp.def
 	mkdir -p $(FLOW_BUILD)/bad
 	sed '0,/\(fakeregfile_128x64 + FIXED ( [0-9]* [0-9]* )\) N ;/s//\1 FN ;/' $< > $(FLOW_BUILD)/bad/flipped.def
 	! cmp -s $< $(FLOW_BUILD)/bad/flipped.def
 	! $(flow_check) --def $(FLOW_BUILD)/bad/flipped.def
+	@echo "check-floorplan-bad: a spare input cut from its tie"
+	sed 's/ ( spare_001_or2a A )//' $< > $(FLOW_BUILD)/bad/spare_cut.def
+	! cmp -s $< $(FLOW_BUILD)/bad/spare_cut.def
+	! $(flow_check) --def $(FLOW_BUILD)/bad/spare_cut.def
+
+# Hold the spares of the routed base to the same rules, with each module's cells alike
+.PHONY: check-spares-routed check-spares-routed-bad
+check-spares-routed:
+	$(flow_check) --def $(ROUTED_FLOW)/6_final.def --spares-only
+
+# See it fail on a routed layout in which one module's AND4 was resized
+check-spares-routed-bad:
+	mkdir -p $(FLOW_BUILD)/bad
+	sed '0,/ \(spare_[0-9]*_and4\) AND4x1_ASAP7_75t_R / s// \1 AND4x2_ASAP7_75t_R /' $(ROUTED_FLOW)/6_final.def > $(FLOW_BUILD)/bad/spare_resized.def
+	! cmp -s $(ROUTED_FLOW)/6_final.def $(FLOW_BUILD)/bad/spare_resized.def
+	! $(flow_check) --def $(FLOW_BUILD)/bad/spare_resized.def --spares-only
 
 flow-force:

@@ -93,9 +93,10 @@ foreach input $scan_in output $scan_out {
 }
 
 # Take every scan input off its link
+# Spare flops stay outside the chains.
 set flops [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set domain [clock_domain $inst]

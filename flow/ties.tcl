@@ -17,13 +17,13 @@ proc pin_centre {iterm} {
 }
 
 # Collect the pins held by tie cells, by polarity
-# Ties on ports keep their own cell.
+# Ties on ports keep their own cell, and so does each spare module.
 set masters [dict create]
 set loads [dict create high {} low {}]
 set old_ties {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![regexp {^TIE(HI|LO)} [$master getName] -> kind]} {
+  if {![regexp {^TIE(HI|LO)} [$master getName] -> kind] || [string match spare_* [$inst getName]]} {
     continue
   }
   set net [[$inst getFirstOutput] getNet]

@@ -140,6 +140,51 @@ class Check:
             self.failures += 1
 
 
+def check_spares(design, cells, settings, net_of, check):
+    # Spare modules: alike, fixed, every input on the module's own tie within reach, outputs open
+    components = design["components"]
+    dbu = design["dbu"]
+    reach = float(settings.get("SPARE_TIE_REACH", "nan"))
+    modules = defaultdict(list)
+    for name in components:
+        match = re.match(r"(spare_\d+)_", name)
+        if match:
+            modules[match.group(1)].append(name)
+    sizes = {len(members) for members in modules.values()}
+    spare_faults = []
+    for module, members in sorted(modules.items()):
+        ties = [name for name in members if components[name]["master"].startswith("TIELO")]
+        if len(ties) != 1:
+            spare_faults.append(f"{module} has {len(ties)} tie cells")
+            continue
+        tie = components[ties[0]]
+        tie_net = net_of.get((ties[0], "L"))
+        for name in members:
+            part = components[name]
+            if part["status"] not in ("FIRM", "FIXED"):
+                spare_faults.append(f"{name} is {part['status']}")
+            for pin, direction in cells[part["master"]]["pins"].items():
+                net_name = net_of.get((name, pin))
+                if direction == "INPUT" and net_name != tie_net:
+                    spare_faults.append(f"{name}/{pin} is on {net_name}, not the module's tie")
+                elif direction == "OUTPUT" and name != ties[0] and net_name is not None:
+                    spare_faults.append(f"{name}/{pin} drives {net_name}")
+            distance = (abs(part["x"] - tie["x"]) + abs(part["y"] - tie["y"])) / dbu
+            if not distance <= reach:
+                spare_faults.append(f"{name} lies {distance:.1f} um from its tie")
+    if len(sizes) > 1:
+        spare_faults.append(f"modules hold {sorted(sizes)} cells")
+    contents = {module: sorted((name[len(module) + 1:], components[name]["master"]) for name in members)
+                for module, members in modules.items()}
+    unlike = [module for module, content in contents.items() if content != contents[min(contents)]]
+    if unlike:
+        spare_faults.append(f"{len(unlike)} modules differ from {min(contents)} in their cells, first {sorted(unlike)[0]}")
+    spare_cells = sum(len(members) for members in modules.values())
+    check.report("spare modules", modules and not spare_faults,
+                 f"{len(modules)} modules, {spare_cells} cells, ties within {reach:.1f} um; {spare_faults[:4] or 'no faults'}")
+
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
@@ -147,6 +192,7 @@ def main():
     parser.add_argument("--pdn", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--legal", action="store_true", help="the DEF is legalized, so cells are held to the keep-outs too")
+    parser.add_argument("--spares-only", action="store_true", help="check only the spare modules, as on a routed layout")
     args = parser.parse_args()
 
     for path in (args.def_path, args.config, args.pdn):
@@ -168,6 +214,13 @@ def main():
     unknown = sorted({part["master"] for part in components.values() if part["master"] not in cells})
     if unknown:
         sys.exit(f"check_floorplan: masters without LEF: {unknown[:5]}")
+
+    # Only the spares, as on the routed layout that an ECO starts from
+    if args.spares_only:
+        net_of = {(instance, pin): net_name for net_name, net in design["nets"].items()
+                  for instance, pin in net["connections"]}
+        check_spares(design, cells, settings, net_of, check)
+        return finish(check)
 
     # Core and outline
     core_lx = min(row[0] for row in design["rows"]) / dbu
@@ -383,7 +436,8 @@ def main():
                     pending.append(net_of[(instance, "Y")])
         return ports
 
-    scan_flops = {name for name, part in components.items() if part["master"].startswith("SDFH")}
+    scan_flops = {name for name, part in components.items()
+                  if part["master"].startswith("SDFH") and not name.startswith("spare_")}
     scan_in = sorted((name for name in pins if name.startswith("scan_in[")), key=lambda n: int(re.search(r"\d+", n).group()))
     scan_out = {name for name in pins if name.startswith("scan_out[")}
     chained = set()
@@ -421,6 +475,12 @@ def main():
                  f"K = {len(scan_in)}, {len(chained)} of {len(scan_flops)} scan flops chained, lengths "
                  f"{min(lengths, default=0)} to {max(lengths, default=0)}; {problems[:4] or 'no faults'}")
 
+    check_spares(design, cells, settings, net_of, check)
+
+    return finish(check)
+
+
+def finish(check):
     if check.failures:
         print(f"check_floorplan: {check.failures} checks failed", flush=True)
         return 1
