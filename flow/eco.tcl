@@ -872,9 +872,16 @@ foreach net [$block getNets] {
 puts "eco: [llength $clock_held] clock nets and buffers held"
 
 # Repair slew in both modes, with the clock trees held
+# The timer gives a net that case analysis holds no slew of its own, and every mode
+# holds scan_en, so its tree is repaired with scan_en free in the flow's mode. Held, an
+# INVx2 of the tree drove 14 inverters with 326 ps of slew at SS in sign-off, where the
+# flow read 80 ps.
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
+set_mode flow
+unset_case_analysis [get_ports scan_en]
 repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup and hold only where an end misses its margin
 # The layout tool's hold repair also pads ends that meet the margin narrowly, which
