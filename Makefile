@@ -17,11 +17,13 @@ include scripts/checks.mk
 include scripts/worst_paths.mk
 include flow/power.mk
 include flow/eco.mk
+include flow/meco.mk
 include flow/handoff.mk
 -include tests/eco_proof/eco_proof.mk
 include tests/gate_proof/gate_proof.mk
+include tests/saturation/saturation.mk
 
-.PHONY: peak-share-cases all ci test model-test unit function mutants coverage runs-pictures macro-libs early place-checks place-checks-bad checks-bad signoff handoff port-slack port-slack-bad bench-bad
+.PHONY: peak-share-cases all ci test model-test unit function mutants coverage runs-pictures macro-libs early place-checks place-checks-bad checks-bad signoff signoff-meco spare-usage spare-usage-bad handoff port-slack port-slack-bad bench-bad
 
 all: place
 
@@ -67,14 +69,13 @@ early: $(FLOW_BUILD)/3_place.def macro-libs
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def --out build/signoff/early
 
 # Constraints, legal placement and supplies on the placed design
-# Setup slack after placement must lie within 100 ps of the period in func (the flow's mode) and capture.
-# The bound was 40 ps up to release 1.3. Since release 1.3.1 placement estimates wires with the
-# figure fitted to sign-off's extraction, and its repair leaves a few heavily loaded x1 scan
-# flip-flops unbuffered until the repair after the tree: an FFT rotator register takes 173 ps
-# from clock to output at placement, so the placed design reads -71.6 ps and signs off at +11.4 ps.
+# Setup slack after placement must lie within 40 ps of the period in func (the flow's mode) and capture.
+# Scan links that cross another domain's cells after global placement are buffered at their
+# drivers (flow/place_repair.tcl), where they hung 12 fF on an FFT rotator flip-flop's output and
+# the placed design read -71.6 ps in release 1.3.1.
 # The shift mode is judged by the early run alone: the timer passes no edge through a clock gate whose test enable is held high.
 place-checks: $(FLOW_BUILD)/3_place.def
-	$(PYTHON) scripts/place_checks.py --def $(FLOW_BUILD)/3_place.def --modes flow,capture --min-slack -100 --log build/place_checks
+	$(PYTHON) scripts/place_checks.py --def $(FLOW_BUILD)/3_place.def --modes flow,capture --min-slack -40 --log build/place_checks
 
 place-checks-bad: $(FLOW_BUILD)/3_place.def
 	mkdir -p build/bad
@@ -141,13 +142,18 @@ $(FLOW_BUILD)/%.odb: FLOW_MAKE += -j 1
 function mutants coverage: SIGNOFF := nice -n 10 $(SIGNOFF)
 
 # Small pictures for the README and runs/, reduced to a few colours
-# The routed layout is the ECO stage's.
-runs-pictures: $(FLOW_BUILD)/3_place.def $(ROUTED_FLOW)/6_final.def
+# The routed layout is the base's, after the ECO stage's repair, and the metal-only ECO
+# level's is drawn with the spares it used ringed.
+runs-pictures: $(FLOW_BUILD)/3_place.def $(ROUTED_FLOW)/6_final.def $(MECO_BUILD)/flow/6_final.def
 	for stage in $(FLOW_BUILD)/3_place:placement $(ROUTED_FLOW)/6_final:layout; do \
 	  PICTURE_LEFS='$(flow_lefs)' PICTURE_DEF=$${stage%%:*}.def PICTURE_PNG=build/$${stage#*:}.png \
 	    PICTURE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > build/$${stage#*:}.log 2>&1 || exit 1; \
 	  convert build/$${stage#*:}.png -colors 16 runs/$${stage#*:}.png; \
 	done
+	PICTURE_LEFS='$(flow_lefs)' PICTURE_DEF=$(MECO_BUILD)/flow/6_final.def PICTURE_PNG=build/layout_meco.png \
+	  PICTURE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > build/layout_meco.log 2>&1
+	$(PYTHON) scripts/mark_picture.py --def $(MECO_BUILD)/flow/6_final.def --changes $(MECO_BUILD)/flow/meco_changes.txt \
+	  --picture build/layout_meco.png --resolution 0.2 --out runs/layout_meco.png
 
 # The ECO stage's repair of the routed design, the whole sign-off run on its result,
 # then the own checks on the routed netlist and the hand-off views
@@ -174,5 +180,45 @@ signoff: macro-libs peak-share-cases final
 	$(MAKE) --no-print-directory gate-proof gate-proof-bad || status=1; \
 	$(MAKE) --no-print-directory eco-leaf-rule eco-leaf-rule-bad ECO_LEAF_DB=$(ROUTED_FLOW)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory handoff handoff-bad || status=1; \
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-spares-routed check-spares-routed-bad || status=1; \
+	rm -f $(SCAN_NETLIST); \
+	$(MAKE) --no-print-directory signoff-meco || status=1; \
+	exit $$status
+
+# The metal-only ECO level on the base's routed database, its sign-off run and its own checks
+MECO_SIGNOFF_CONFIG = signoff/vologda_cfo_1g4_meco.toml
+MECO_RUN = build/signoff/vologda_cfo_1g4-meco
+signoff-meco: macro-libs peak-share-cases
+	status=0; \
+	$(MAKE) --no-print-directory meco meco-synth || exit 1; \
+	$(SIGNOFF) run $(MECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(MECO_RUN) || status=1; \
+	rm -f $(SCAN_NETLIST); \
+	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(MECO_BUILD)/flow/6_final.def SCAN_BUILD=build/scan_meco || status=1; \
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(abspath $(SCAN_NETLIST)) CELL_MODELS='$(ROUTED_CELLS)' || status=1; \
+	$(MAKE) --no-print-directory pulses PULSES_NETLIST=$(abspath $(SCAN_NETLIST)) CELL_MODELS='$(ROUTED_CELLS)' || status=1; \
+	$(MAKE) --no-print-directory measure MEASURE_DEF=$(MECO_BUILD)/flow/6_final.def MEASURE_ROUTED_DEF=$(MECO_BUILD)/flow/6_final.def \
+	  MEASURE_SPEF=$(MECO_RUN)/parasitics MEASURE_BUILD=build/measure_meco || status=1; \
+	$(MAKE) --no-print-directory port-slack PORT_SLACK_RUN=$(MECO_RUN) || status=1; \
+	$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(MECO_RUN) POWER_BREAKDOWN_OUT=build/power_breakdown_meco || status=1; \
+	$(MAKE) --no-print-directory saturation saturation-bad || status=1; \
+	$(MAKE) --no-print-directory saturation-gates saturation-gates-bad NETLIST=$(MECO_BUILD)/flow/6_final.v \
+	  SATURATION_BASE_NETLIST=$(ROUTED_FLOW)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory spare-usage spare-usage-bad || status=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF_FLOW=$(MECO_BUILD)/flow HANDOFF_BUILD=build/handoff_meco || status=1; \
 	rm -f $(SCAN_NETLIST); \
 	exit $$status
+
+# Spare cells that the ECO level used and left
+SPARE_MODULES = $(flow_results)/../../../../reports/asap7/vologda_cfo/base/spares.tsv
+spare-usage:
+	$(PYTHON) scripts/spare_usage.py --modules $(SPARE_MODULES) --start-def $(ROUTED_FLOW)/6_final.def \
+	  --changes $(MECO_BUILD)/flow/meco_changes.txt --out build/spare_usage.tsv
+
+# See it fail on a record that names a cell of no spare module
+spare-usage-bad:
+	mkdir -p build/bad
+	sed '0,/^used spare_[0-9]*_/s//used spare_999_/' $(MECO_BUILD)/flow/meco_changes.txt > build/bad/meco_changes.txt
+	! cmp -s $(MECO_BUILD)/flow/meco_changes.txt build/bad/meco_changes.txt
+	! $(PYTHON) scripts/spare_usage.py --modules $(SPARE_MODULES) --start-def $(ROUTED_FLOW)/6_final.def \
+	  --changes build/bad/meco_changes.txt
+	@echo "spare-usage-bad: the record with a foreign cell failed, as it must"

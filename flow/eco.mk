@@ -13,7 +13,9 @@ eco_results := $(eco_work)/results/asap7/vologda_cfo/base
 eco_reports := $(eco_work)/reports/asap7/vologda_cfo/base
 eco_logs    := $(eco_work)/logs/asap7/vologda_cfo/base
 eco_netlist := $(eco_build)/synth/vologda_cfo.v
-eco_patches  = $(wildcard eco/*.patch)
+# Patches of a functional edit; the metal-only ECO level keeps its own in eco/meco
+ECO_PATCH_DIR ?= eco
+eco_patches  = $(wildcard $(ECO_PATCH_DIR)/*.patch)
 eco_rtl      = $(subst rtl/,$(eco_src)/rtl/,$(FLOW_RTL))
 eco_liberty  = $(foreach lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SS_*.lib*),$(if $(findstring SRAM,$(lib))$(findstring FAKE,$(lib)),,$(lib))) $(MACRO_LIBS)
 
@@ -63,7 +65,7 @@ $(ECO_BUILD)/stamps/src: flow-force
 	$(call flow_stamp,$(FLOW_RTL) $(eco_patches) design.json $(wildcard model/*.py) tb/vologda_cfo_tb.sv $(wildcard tests/model/*.py),'eco src')
 
 $(ECO_BUILD)/src.stamp: $(ECO_BUILD)/stamps/src
-	@test -n "$(eco_patches)" || { echo "eco: no patch in eco/"; exit 1; }
+	@test -n "$(eco_patches)" || { echo "eco: no patch in $(ECO_PATCH_DIR)/"; exit 1; }
 	@echo "eco: patching a copy of the sources"
 	rm -rf $(eco_src)
 	mkdir -p $(eco_src)/tests

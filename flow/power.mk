@@ -36,9 +36,10 @@ power-sources-bad: $(POWER_DEF)
 
 # Power of the sign-off run by cell class, unit and register group
 POWER_RUN ?= build/signoff/vologda_cfo_1g4
+POWER_BREAKDOWN_OUT ?= build/power_breakdown
 .PHONY: power-breakdown power-breakdown-bad
 power-breakdown:
-	$(POWER_PYTHON) scripts/power_breakdown.py --run $(POWER_RUN) --out build/power_breakdown
+	$(POWER_PYTHON) scripts/power_breakdown.py --run $(POWER_RUN) --out $(POWER_BREAKDOWN_OUT)
 
 # See it fail on a run whose activity table is cut inside a line
 power-breakdown-bad:
