@@ -191,6 +191,7 @@ MECO_RUN = build/signoff/vologda_cfo_1g4-meco
 signoff-meco: macro-libs peak-share-cases
 	status=0; \
 	$(MAKE) --no-print-directory meco meco-synth || exit 1; \
+	$(MAKE) --no-print-directory meco-timing || status=1; \
 	$(SIGNOFF) run $(MECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(MECO_RUN) || status=1; \
 	rm -f $(SCAN_NETLIST); \
 	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(MECO_BUILD)/flow/6_final.def SCAN_BUILD=build/scan_meco || status=1; \

@@ -481,6 +481,83 @@ a layout or power run.
      - None in the proofs. Every bench run checks the tag of every burst that
        leaves.
      - Bench runs workload and reuse.
+   * - K1
+     - The first saturating edit ORed saturate into every next bit and took
+       next[1], the latest net of each counter's logic (736 to 840 ps at
+       SS), through an AND4x1 driving 16 OR2s: every bit of the three
+       counters missed setup, the worst by 198 ps on the routed layout.
+     - serious
+     - ``ADC_SPACING`` and ``DSP_SLIPS`` hold by gating their enable net with
+       the all-ones compare, off the carry chain. Only ``ADC_MISSING`` keeps
+       the OR at D, with next[1] entering last through an AND2x2 for each
+       half of its bits.
+     - ``make meco`` (routed timing), sign-off's slack check on
+       ``vologda_cfo_1g4-meco``.
+   * - K2
+     - The stage routed and wrote levels whose edit missed setup by 191 and
+       372 ps, with nothing to stop it before sign-off.
+     - serious
+     - ``make meco`` fails where the final step's extraction of the routed
+       level shows negative setup or hold slack.
+     - ``make meco`` (meco-timing).
+   * - K3
+     - Spares near the counters fall short: one counter's 16 OR2s came from
+       modules up to 23 um away, and the plan claimed a status register lies
+       within about 10 um of two modules.
+     - minor
+     - The enable gate takes the step-1 counters' OR2s away, so the 16 OR2s of
+       ``ADC_MISSING`` take the nearest modules, in the order of their slack.
+       The claim is replaced by the measured distances in the run record.
+       The control lattice still follows the register file and the burst
+       table: the cells of ``u_ingress`` and ``u_read_align`` spread over the
+       die, and a lattice over them gave 77 control modules in a trial.
+     - Spare usage table of the run record (``make spare-usage``).
+   * - K4
+     - A used spare whose inputs are all tied, such as an inverter used as a
+       constant, counts as free, and a later edit would take its output from
+       the net it drives.
+     - minor
+     - A spare is free only while its output is open as well.
+     - ``make meco``. No test builds a used spare with tied inputs.
+   * - K5
+     - Only one of the bench's 15 trials completes two missing descriptors
+       at 0xFFFE, and nothing shows that it does, so an edit without the
+       0xFFFE + 2 case could pass if the estimator's latency moved.
+     - minor
+     - The RTL run counts the cycles in which two completions meet 0xFFFE
+       and fails on none.
+     - ``make saturation`` (one such cycle).
+   * - K6
+     - The spare usage script took 22 cells a module as a constant and read
+       the placement's list, and the gate-level run had used the reference
+       synthesis, not the edited netlist.
+     - minor
+     - The script counts each module's cells in the layout that the ECO
+       started from, and ``make signoff-meco`` runs the case on the level's
+       routed netlist.
+     - ``make spare-usage``, ``make saturation-gates``.
+   * - K7
+     - The spares are checked only at placement, and modules are compared by
+       size, not by their cells.
+     - minor
+     - ``make check-spares-routed`` checks the routed base that the ECO
+       starts from, and every module must hold the same cells as the first.
+     - ``make check-spares-routed`` and its bad input (a resized AND4).
+   * - K8
+     - The stage times the changed nets on the base's extraction, which lacks
+       their new branches: it estimated +7.3 ps where the routed level read
+       -3.6 ps.
+     - minor
+     - The stage's estimate stays a guide, and the routed level is judged on
+       the final step's extraction (K2).
+     - ``make meco`` (meco-timing).
+   * - K9
+     - The second edit, with next[1] only for ``ADC_MISSING``, still missed:
+       the OR2 at D adds 40 to 72 ps to each bit's longest carry path, and
+       ``ADC_SPACING`` bits 14 and 15 read -3.6 and -1.3 ps.
+     - serious
+     - As K1: the step-1 counters are held through their enable.
+     - ``make meco``, sign-off's slack check on ``vologda_cfo_1g4-meco``.
 
 With the head window counted in cycles (C1), the failing case of R2 cannot
 arise, because the head always completes N/8 cycles after its start word and

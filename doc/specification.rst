@@ -2018,18 +2018,18 @@ counters followed:
 Saturating counters
 ~~~~~~~~~~~~~~~~~~~
 
-``ADC_SPACING`` and ``DSP_SLIPS`` step by at most 1 a cycle, so they saturate
-by holding at all ones, as the RTL patch does. The edit gates the net that
-enables the count with an all-ones compare, where that net enters the
-counter's own logic, and leaves the carry chain as it is. The stage finds the
-net by constant propagation in the timer: with every bit at one and the reset
-inactive, one value of it must make every next bit one, and with the reset
-active the same value must leave every next bit zero, so that a reset still
-clears a held count. It takes the first such net back from the D pins whose
-loads lead to the counter alone, and moves all of its loads to the gated net.
-The compare reads the flip-flops' QN: five NOR3s give bits 15 to 1 three at a
-time, an INVx2 gives bit 0, and two AND4s gather them. An OR2 or an AND2 with
-an INVx2 then gates the net, as its holding value requires.
+A counter that steps by at most 1 a cycle saturates by holding at all ones,
+as the RTL patch does for ``ADC_SPACING`` and ``DSP_SLIPS``. Where the
+counter's logic has a net that holds it, the edit gates that net with an
+all-ones compare at the pins where it enters the counter's own logic and
+leaves the carry chain as it is. The stage finds the net by constant
+propagation in the timer: with every bit at one and the reset inactive, one
+value at those pins must make every next bit one, and with the reset active
+the same value must leave every next bit zero, so that a reset still clears a
+held count, and each load of the net must lead to the counter alone or not at
+all. ``ADC_SPACING`` has such a net. ``DSP_SLIPS`` has none, because synthesis
+merged its enable with the reset, so its next bits are forced as below, which
+its 124 ps of slack at D allows.
 
 ``ADC_MISSING`` steps by 0, 1 or 2 a cycle, and a count of 0xFFFE that takes
 two completions at once must become 0xFFFF, which no hold gives. It is forced
@@ -2039,23 +2039,25 @@ of the next count, where 0xFFFE + 0 and 0xFFFE + 1 keep it 1:
 
   saturate = ~reset & Q[15] & ... & Q[1] & (Q[0] | ~next[1])
 
-Each next bit is ORed with it at the register's D pin. The compare and the
-reset form an early term through two AND4s. Only NAND2(QN[0], next[1]) =
-Q[0] | ~next[1] waits for the count's adder, and it enters last through an
-AND2x2 that drives eight of the OR2s itself, one AND2x2 for each half of the
-bits. The reset term is taken from the leaf of the write side's reset tree
-nearest the counter, inverted by a spare INVx2 where its polarity needs it.
-The OR2s go to the bits in the order of their slack before the edit, the least
-first, so that the bits at the end of the longest carry chains take the
-nearest ones.
+Each next bit is ORed with it at the register's D pin. The compare reads the
+flip-flops' QN: five NOR3s give bits 15 to 1 three at a time, and an AND4
+gathers four of them. A second AND4 adds the fifth and the reset (a forced
+step-1 counter takes Q[0] there instead of the late term). next[1] is taken
+before the reset gates it: bit 1's D comes from an OA211 whose C input is a net
+of the reset tree, so a spare OR2 and AND2 rebuild its other function, which
+equals next[1] outside reset and arrives without the tree's delay.
+NAND2(QN[0], next[1]) = Q[0] | ~next[1] then enters last through an AND2x2
+that drives eight of the OR2s itself, one for each half of the bits. The reset
+term is the net of the reset tree, of at most 12 loads, whose driver stands
+nearest the counter. The OR2s go to the bits in the order of their slack before
+the edit, the least first.
 
 Synthesis stores these counters true behind QN, so D carries the next count.
 The stage reads each bit's polarity from D with the domain's reset held (the
-count is zero in reset) and stops on a bit stored the other way, or where no
-holding net is found. It routes the changed nets, and ``make meco`` fails where
-the final step's extraction of the routed layout shows negative setup or hold
-slack, since the stage's own estimate reads the changed nets on their global
-routes.
+count is zero in reset) and stops on a bit stored the other way. It routes the
+changed nets, and ``make meco`` fails where the final step's extraction of the
+routed layout shows negative setup or hold slack, since the stage's own
+estimate reads the changed nets on their global routes.
 
 Changes since the plan review
 -----------------------------

@@ -207,9 +207,10 @@ global_route -start_incremental
 # read from D with the domain's reset held, since the count is zero in reset. The edit
 # takes only bits stored true, which is how synthesis maps these counters.
 proc reset_literal {root_net active point} {
-  # Walk the reset's buffer tree from the register and take the net that the point
-  # sees earliest: the late arrival at its driver, 0.5 ps for each um to the point and
-  # 20 ps for an inverter where its level in reset is 1
+  # Walk the reset's buffer tree from the register and take the net whose driver stands
+  # nearest the point, counting 40 um more where an inverter must follow. Only nets of
+  # at most 12 loads are taken: the earliest net of the tree, a trunk, cost other
+  # registers 58 ps once it was routed again.
   set best ""
   set pending [list [list $root_net $active]]
   set seen [dict create]
@@ -221,10 +222,10 @@ proc reset_literal {root_net active point} {
     }
     dict set seen [$net getName] 1
     set driver [driver_of $net]
-    if {$driver ne ""} {
+    if {$driver ne "" && [llength [$net getITerms]] <= 13} {
       lassign [centre [$driver getInst]] x y
       set distance [expr {double(abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-      set cost [expr {[get_property [sta::db_to_sta_pin $driver] arrival_max] + 0.5 * $distance + 20.0 * $level}]
+      set cost [expr {$distance + 40.0 * $level}]
       if {$best eq "" || $cost < [lindex $best 2]} {
         set best [list $net $level $cost]
       }
@@ -288,15 +289,15 @@ proc next_before_reset {d_net reset_net point label} {
     }
   }
   if {[string match OA211* $master] && $reset_pins eq {C}} {
-    set either [spare_gate {or2a or2b or2c or2d} $point [list [dict get $pins A1] [dict get $pins A2]] meco_${label}_next_1_or]
-    return [spare_gate {and2a and2b} $point [list $either [dict get $pins B]] meco_${label}_next_1]
+    set either [spare_gate {or2a or2b or2c or2d} $point [list [dict get $pins A1] [dict get $pins A2]] meco_${label}_early_1_or]
+    return [spare_gate {and2a and2b} $point [list $either [dict get $pins B]] meco_${label}_early_1]
   }
   if {[regexp {^AND(2|3)x} $master] && [llength $reset_pins] == 1} {
     set others [lmap {pin net} $pins {expr {$pin in $reset_pins ? [continue] : $net}}]
     if {[llength $others] == 1} {
       return [lindex $others 0]
     }
-    return [spare_gate {and2a and2b} $point $others meco_${label}_next_1]
+    return [spare_gate {and2a and2b} $point $others meco_${label}_early_1]
   }
   return $d_net
 }
