@@ -71,6 +71,9 @@ def cell_class(instance, cell, macros):
         return "macros (table)"
     if FILL_CELL.match(cell):
         return "fill and taps"
+    # Spare modules, their ties included: leakage alone, and in an ECO level the power of the spares it used
+    if instance.startswith("spare_"):
+        return "spare cells"
     if TIE_CELL.match(cell):
         return "ties"
     if GATE_CELL.match(cell):
@@ -185,6 +188,11 @@ def main():
     }
     (out / "breakdown.json").write_text(json.dumps(summary, indent=1, sort_keys=True) + "\n")
     print("\n".join(lines[:len(classes) + 4]))
+    spare_rows = [row for row in rows if row[0].startswith("spare_")]
+    spare_leakage = sum(row[4] for row in spare_rows)
+    spare_dynamic = sum(row[2] + row[3] for row in spare_rows)
+    print(f"power_breakdown: spare cells {len(spare_rows)}, leakage {spare_leakage * 1e6:.3f} uW, "
+          f"internal and switching {spare_dynamic * 1e6:.3f} uW")
     print(f"power_breakdown: {held_registers} held registers take {held_w * 1e3:.3f} mW; "
           f"tables in {out}/breakdown.txt")
     return 0
