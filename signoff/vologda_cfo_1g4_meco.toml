@@ -14,8 +14,9 @@ def = "$meco/flow/6_final.def"
 gds = "$meco/flow/6_final.gds"
 
 # Only wires and vias change
+# The start is the base's routed DEF, since sign-off's OpenROAD reads no database of the layout tool's.
 [frozen]
-start = "build/eco/flow/6_final.odb"
+start = "build/eco/flow/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 reason = "a metal-only ECO: every cell, fill included, keeps its master and place, and the ports keep their shapes, edges and order"
 
