@@ -57,6 +57,10 @@ Release 1.3, clean checkout   c44d01e  GDS                 +23.3    0        +13
 1.3.1 t4: clk_dsp gates       working  GDS                 +19.7 f  0        +9.5 f     0         0      --
 1.3.1 v8: skew 50, margin 2   working  GDS                 +10.9 f  0        +9.9 f     0         0      --
 1.3.1, clean checkout         1ccbfae  GDS                 +11.4    0        +9.9       0         0      9,905 um2
+1.4 b1: spares, first grid    working  GDS                 +11.8    0        +9.3       0         0      --
+1.4 b2: 22-cell modules       working  GDS                 +11.5    0        +10.8      0         0      --
+1.4 b4: port bands, scan_en   00a7b8b  GDS                 +11.1    0        +9.8       0         0      10,044 um2
+1.4 m8: ECO level on b4       working  GDS                 -58.0    -1,106   +9.8       0         0      --
 ============================  =======  ==================  =======  =======  =========  ========  =====  =========
 
 Records
@@ -87,6 +91,7 @@ Records
 * The flow's extraction corrected, and the global-route estimate: `2026-12-23_extraction.rst`_
 * Release 1.3, the 1.4 GHz grade: `2026-12-23_release_1_3.rst`_
 * Release 1.3.1, power recovery: `2026-12-24_release_1_3_1.rst`_
+* Release 1.4, spare cells and the metal-only ECO: `2026-12-24_release_1_4.rst`_
 
 .. _2026-12-22_first_synthesis.rst: 2026-12-22_first_synthesis.rst
 .. _2026-12-22_first_placement.rst: 2026-12-22_first_placement.rst
@@ -112,6 +117,7 @@ Records
 .. _2026-12-23_extraction.rst: 2026-12-23_extraction.rst
 .. _2026-12-23_release_1_3.rst: 2026-12-23_release_1_3.rst
 .. _2026-12-24_release_1_3_1.rst: 2026-12-24_release_1_3_1.rst
+.. _2026-12-24_release_1_4.rst: 2026-12-24_release_1_4.rst
 
 The pictures ``placement.png`` (release 1.3.1's placed design) and
 ``layout.png`` (release 1.3.1's routed layout after the ECO stage), both from
