@@ -31,6 +31,7 @@ proc register_clocks {cell} {
 # Check that a clock edge of the right sense reaches every register clock pin
 set cell_clocks {}
 set pins 0
+set spare_flops 0
 set clocked {}
 set unclocked {}
 foreach register [all_registers] {
@@ -42,8 +43,13 @@ foreach register [all_registers] {
   foreach pin [get_pins -of_objects $register] {
     set port [get_property $pin lib_pin_name]
     if {![dict exists $cell_clocks $name $port]} continue
-    incr pins
     set clocks [lsort [lmap clock [get_property $pin clocks] { get_name $clock }]]
+    # A spare flop's clock is tied low until an ECO uses it
+    if {[string match spare_* [get_full_name $register]] && [llength $clocks] == 0} {
+      incr spare_flops
+      continue
+    }
+    incr pins
     set missing {}
     foreach edge [dict keys [dict get $cell_clocks $name $port]] {
       if {![llength $clocks] || [get_property $pin arrival_max_$edge] eq "-INF"} {
@@ -87,4 +93,4 @@ if {[llength $unclocked]} {
   puts "clocks: FAIL, $mode: [llength $unclocked] of $pins register clock pins get no clock edge from $sdc"
   exit 1
 }
-puts "clocks: $mode: every one of $pins register clock pins is clocked by $sdc"
+puts "clocks: $mode: every one of $pins register clock pins is clocked by $sdc, and $spare_flops spare flops have their clock tied"

@@ -66,9 +66,9 @@ def main():
     used_cells = sum(len(cells) for cells in used.values())
     by_domain = collections.Counter()
     by_grid = collections.Counter()
-    for module, cells in used.items():
-        by_domain[modules[module]["domain"]] += len(cells)
-        by_grid[modules[module]["grid"]] += len(cells)
+    for module, taken in used.items():
+        by_domain[modules[module]["domain"]] += len(taken)
+        by_grid[modules[module]["grid"]] += len(taken)
     print(f"spare_usage: {used_cells} of {total_cells} spare cells used, in {len(used)} of {len(modules)} modules; "
           f"{total_cells - used_cells} left")
     print(f"spare_usage: used by domain {dict(sorted(by_domain.items()))}, by grid {dict(sorted(by_grid.items()))}")
