@@ -3,9 +3,14 @@ Release 1.4: spare cells and a metal-only ECO
 
 Release 1.4 adds spare modules to the 1.4 GHz grade's base and makes the error
 counters saturate on that base's routed database in metal alone. The base,
-``vologda_cfo_1g4``, is signed off. The ECO level, ``vologda_cfo_1g4-meco``,
-is built and checked but not signed off: setup at SS misses on
-``ADC_MISSING``'s top bits, and the item stands in ``signoff/pending``.
+``vologda_cfo_1g4``, is signed off: the clean-checkout ``make signoff
+SIGNOFF_FLAGS=--record`` of be5a0d2 gave SIGNOFF PASS (28 checks) with every
+figure equal to run b4's (runs/excerpts/signoff_release_1_4.txt). The ECO level, ``vologda_cfo_1g4-meco``,
+is built and checked but not signed off: in the same run its setup at SS read
+-34.2 ps on ``ADC_MISSING`` bit 15 (3 endpoints), and the item stands in
+``signoff/pending``. That run's other 28 checks passed, equivalence with the
+saturating RTL and the planted wrapping fault among them; frozen failed on the
+database start, and passed from the base's DEF afterwards.
 
 Spare plan
 ----------
@@ -118,13 +123,26 @@ as the start, and failed record, which had no row yet. With the base's DEF as
 the start, the frozen check passed on the same layout (``signoff run --only
 frozen``): 0 cells added, removed, resized or moved, 162 nets rerouted.
 
+The clean run's ECO level used 65 of the 1,342 spare cells, in 10 of the 61
+modules (``make spare-usage``): 43 from the half-pitch modules over the
+register file and burst table and 22 from the lattice's, all within 35 um of
+the register file's corner. Power under the workload rose by 0.001 mW (58.663
+against 58.662 mW). The saturation case passed on the level's routed netlist
+and failed on the base's, as it must. ``runs/layout_meco.png`` rings the used
+spares on the level's layout.
+
 What failed and what was not done
 ---------------------------------
 
-* The ECO level misses setup at SS. The OR2 at D adds about 33 ps to the end
-  of ``ADC_MISSING``'s longest carry chains, which keep about 17 ps before the
+* The ECO level misses setup at SS by 34.2 ps in sign-off (about 16 ps in the
+  stage's own final report). The OR2 at D adds about 33 ps to the end of
+  ``ADC_MISSING``'s longest carry chains, which keep about 17 ps before the
   edit in this placement (41 ps in run b2's, where the level read +3.3 ps).
   Three edits were tried on this base and on earlier ones; the level is not
   signed off and stands in ``signoff/pending``.
 * The comparison of the refitted layer figures at global route was not run.
-* The release runs of either level were not made.
+* The release runs of either level were not made. The clean run's make
+  signoff ended with a failure: the ECO level's own timing check and the
+  hand-off clock check, which counted the 61 tied spare flops as unclocked
+  (mended after the run, in 6548f9a), and the spare usage table, which
+  stopped on a bug (mended in the same commit).
