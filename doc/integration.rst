@@ -7,6 +7,20 @@ bursts on its west edge on clk_adc, derotates them and sends them out of its
 east edge on clk_dsp 390 clk_dsp cycles later, with a register port and the
 test pins on its south edge.
 
+Release 1.4 adds 61 spare modules (1,342 cells) to the base layers, so that a
+later change can be made in metal alone, and keeps the outline, pins, pin
+order, macro places, function and timing targets below. Its base level,
+``vologda_cfo_1g4``, is the revision to integrate: the clean-checkout sign-off
+of be5a0d2 passed for it at 58.66 mW, setup +11.1 ps and hold +9.8 ps at FF,
+with 65,591 instances (runs/2026-12-24_release_1_4.rst). Build its views with
+``make handoff``. The spare flops' clocks are tied low, so the views' clock
+check counts them apart. The ECO level, ``vologda_cfo_1g4-meco``, whose error
+counters saturate, is not signed off (setup -34.2 ps at SS) and must not be
+integrated yet; ``make handoff HANDOFF_FLOW=build/meco/flow
+HANDOFF_BUILD=build/handoff_meco`` builds its views from the same procedure.
+The notes below describe release 1.3.1, whose figures the base matches within
+a few ps and 0.2 mW.
+
 Release 1.3.1 is the 1.4 GHz grade of the block with its power brought
 within the grade's budget. Both fast clocks run at 714 ps, and the function,
 register map and latency are release 1.3's. Two groups of clk_dsp registers
