@@ -1975,6 +1975,12 @@ modules 6.5 um from the east edge the output buffers stood further from their
 pins and drew 0.10 mW more. Where the lattice is whole a placed cell lies
 within about 14 um of a module.
 
+In the clean-checkout run of release 1.4 the stage placed 61 modules, 51 on
+the lattice and 10 on the half pitch, with 1,342 cells and 154.8 um2 that leak
+0.17 uW at TT. Utilization at global placement rose from 56.17% to 56.8%, and
+the routed base holds 65,591 instances of the 67,000 allowed
+(runs/2026-12-24_release_1_4.rst).
+
 The flow places the modules in one scripted stage (flow/spares.tcl) at a fixed
 point: after global placement and scan stitching, before placement's repair.
 They are placed FIRM, so detailed placement, repair and the tree builder never
