@@ -205,6 +205,7 @@ signoff-meco: macro-libs peak-share-cases
 	$(MAKE) --no-print-directory saturation-gates saturation-gates-bad NETLIST=$(MECO_BUILD)/flow/6_final.v \
 	  SATURATION_BASE_NETLIST=$(ROUTED_FLOW)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory spare-usage spare-usage-bad || status=1; \
+	$(MAKE) --no-print-directory meco-carries-bad || status=1; \
 	$(MAKE) --no-print-directory handoff HANDOFF_FLOW=$(MECO_BUILD)/flow HANDOFF_BUILD=build/handoff_meco || status=1; \
 	rm -f $(SCAN_NETLIST); \
 	exit $$status

@@ -2045,7 +2045,7 @@ of the next count, where 0xFFFE + 0 and 0xFFFE + 1 keep it 1:
 
   saturate = ~reset & Q[15] & ... & Q[1] & (Q[0] | ~next[1])
 
-Each next bit is ORed with it at the register's D pin. The compare reads the
+Bits 9 to 0 are ORed with it at the register's D pin. The compare reads the
 flip-flops' QN: five NOR3s give bits 15 to 1 three at a time, and an AND4
 gathers four of them. A second AND4 adds the fifth and the reset (a forced
 step-1 counter takes Q[0] there instead of the late term). next[1] is taken
@@ -2053,10 +2053,38 @@ before the reset gates it: bit 1's D comes from an OA211 whose C input is a net
 of the reset tree, so a spare OR2 and AND2 rebuild its other function, which
 equals next[1] outside reset and arrives without the tree's delay.
 NAND2(QN[0], next[1]) = Q[0] | ~next[1] then enters last through an AND2x2
-that drives eight of the OR2s itself, one for each half of the bits. The reset
-term is the net of the reset tree, of at most 12 loads, whose driver stands
-nearest the counter. The OR2s go to the bits in the order of their slack before
-the edit, the least first.
+that drives the OR2s of bits 7 to 0, and a second one those of bits 9 and 8.
+The reset term is the net of the reset tree, of at most 12 loads, whose driver
+stands nearest the counter. The OR2s go to the bits in the order of their slack
+before the edit, the least first.
+
+Bits 15 to 10 end the adder's longest paths, and an OR2 at D there missed setup
+at SS by 34.2 ps. They are rebuilt instead from the carry into bit 10 (c),
+which the adder forms about 110 ps before D's required time. For each bit i
+from 10 up, outside reset,
+
+  next[i] = c ? v[i] : Q[i],  v[i] = Q[i] ^ (Q[i-1:10] all ones & ~(Q[15:10] all ones))
+
+where v is Q[15:10] + 1 held at all ones; when Q[15:10] are all ones and a
+carry comes, bits 9 to 0 are forced as above and the whole count is 0xFFFF.
+One AOI22 or OAI22 per bit takes c last, on legs that are zero in reset:
+AOI22(c, ~leg1, ~c, ~leg0), or OAI22(c, ~leg0, ~c, ~leg1). Both are one stage;
+an AO22 (two stages) took 54 ps where they take about 35. The legs and the
+all-ones terms come from the early NOR3, AND2, XOR2 and OR2 spares. The carry's
+net in the base drives the adder through an AND3x1; loaded with all twelve
+select pins, it and its inverse took 60 ps each and delayed bit 9, which shares
+them. So one spare BUFx2 and one INVx2 take it, nearest the select gates.
+
+The stage does not find the carry net by name. scripts/meco_carries.py reads
+the base's routed netlist and the Liberty functions, simulates the counter's
+next-state logic with the reset inactive on patterns that step by 0, 1 and 2
+alike (8,192 of them), checks that every pattern steps by 0, 1 or 2, and lists
+each net that equals the carry into each bit, or its inverse, on all of them.
+That is simulation, not proof; the level's equivalence check proves the edit
+that uses the net. ``make meco-carries-bad`` sees the finder fail on a netlist
+whose bits 4 and 5 trade names. The lowest rebuilt bit is the fourth field of
+``MECO_COUNTERS``. From bit 8, the early logic of eight bits loaded the
+count's QN nets to 18 fF and missed by 29 ps, so bit 10 was kept.
 
 Synthesis stores these counters true behind QN, so D carries the next count.
 The stage reads each bit's polarity from D with the domain's reset held (the

@@ -4,12 +4,16 @@ MECO_BUILD     ?= build/meco
 MECO_PATCH_DIR ?= eco/meco
 
 # Counters that saturate, each with the register whose output carries its domain's
-# reset and the most it steps by in a cycle
+# reset, the most it steps by in a cycle and, where given, the lowest bit that is rebuilt
+# from the carry into it
 # u_write_reset.running is the clk_adc write side's reset (write_reset = ~running), and
 # the last stage of the clk_dsp reset synchronizer is clk_dsp's. ADC_MISSING counts up to
-# two completions a cycle.
+# two completions a cycle. Its bits 15 to 11 end the longest paths of its adder; forced
+# at D by an OR2, they missed by up to 34 ps at SS. So bits 10 and up are rebuilt from
+# the carry into bit 10, which arrives about 110 ps before D's required time. From bit
+# 8, the early logic of eight bits loaded the count's outputs to 18 fF and missed.
 MECO_COUNTERS ?= u_ingress.spacing_errors:u_write_reset.running:1 \
-                 u_burst_table.missing_count:u_write_reset.running:2 \
+                 u_burst_table.missing_count:u_write_reset.running:2:10 \
                  u_read_align.slip_count:u_dsp_reset_sync.reset_stage_reg[1]:1
 
 meco_build   := $(abspath $(MECO_BUILD))
@@ -22,6 +26,12 @@ meco_logs    := $(meco_work)/logs/asap7/vologda_cfo/base
 MECO_START     = $(ROUTED_FLOW)/6_final.odb
 meco_start_sdc = $(eco_results)/6_final.sdc
 meco_spef      = $(eco_results)/6_final.spef
+
+# Nets that carry into each bit of the counters rebuilt from a carry, read from the
+# routed base's netlist
+meco_carry_counters = $(foreach entry,$(MECO_COUNTERS),$(if $(word 4,$(subst :, ,$(entry))),\
+  $(word 1,$(subst :, ,$(entry))):$(word 2,$(subst :, ,$(entry)))))
+meco_carries = $(MECO_BUILD)/carries.tcl
 
 MECO_MAKE = $(eco_stock) WORK_HOME=$(meco_work) FLOW_OUT=$(meco_build)/flow \
   -o $(meco_results)/1_2_yosys.v -o $(meco_results)/1_2_yosys.sdc
@@ -37,9 +47,29 @@ meco-synth:
 	$(MAKE) --no-print-directory eco-synth ECO_BUILD=$(MECO_BUILD) ECO_PATCH_DIR=$(MECO_PATCH_DIR)
 
 # Redo the stage when its start, script, settings or extraction change
-$(MECO_BUILD)/stamps/meco: flow-force
+$(meco_carries): $(ROUTED_FLOW)/6_final.v scripts/meco_carries.py scripts/eco_cones.py | $(MACRO_LIBS)
+	@mkdir -p $(@D)
+	$(FLOW_PYTHON) scripts/meco_carries.py --netlist $(ROUTED_FLOW)/6_final.v --liberty $(eco_liberty) \
+	  $(foreach counter,$(meco_carry_counters),--counter $(counter)) --tcl $@.partial > $(MECO_BUILD)/carries.log 2>&1 || \
+	  { tail -5 $(MECO_BUILD)/carries.log; exit 1; }
+	grep -v 'carry into' $(MECO_BUILD)/carries.log
+	mv $@.partial $@
+
+# See the carry finder fail on a netlist whose counter bits 4 and 5 trade names, so that
+# the count no longer steps by 0, 1 or 2
+.PHONY: meco-carries-bad
+meco-carries-bad: | $(MACRO_LIBS)
+	mkdir -p build/bad
+	sed -e 's/missing_count\[4\]/missing_count[x]/' -e 's/missing_count\[5\]/missing_count[4]/' \
+	  -e 's/missing_count\[x\]/missing_count[5]/' $(ROUTED_FLOW)/6_final.v > build/bad/meco_carries.v
+	! cmp -s $(ROUTED_FLOW)/6_final.v build/bad/meco_carries.v
+	! $(FLOW_PYTHON) scripts/meco_carries.py --netlist build/bad/meco_carries.v --liberty $(eco_liberty) \
+	  --counter u_burst_table.missing_count:u_write_reset.running --tcl build/bad/meco_carries.tcl
+	@echo "meco-carries-bad: the netlist with two bits traded failed, as it must"
+
+$(MECO_BUILD)/stamps/meco: flow-force $(meco_carries)
 	@test -f $(MECO_START) || { echo "meco: no start database $(MECO_START)"; exit 1; }
-	$(call flow_stamp,$(MECO_START) $(meco_spef) $(flow_dir)/meco.tcl $(flow_dir)/layer_rc.tcl $(flow_dir)/route_layers.tcl,\
+	$(call flow_stamp,$(MECO_START) $(meco_spef) $(meco_carries) $(flow_dir)/meco.tcl $(flow_dir)/layer_rc.tcl $(flow_dir)/route_layers.tcl,\
 	  'counters $(MECO_COUNTERS)' 'threads $(ECO_THREADS)' '$(LAYOUT_VERSION)')
 
 # Rewire the spares and route the changed nets
@@ -50,7 +80,7 @@ $(MECO_BUILD)/flow/5_route.odb: $(MECO_BUILD)/stamps/meco
 	cp $(MECO_START) $(meco_results)/5_meco_start.odb
 	cp $(meco_start_sdc) $(meco_results)/5_meco_start.sdc
 	$(MECO_MAKE) RUN_SCRIPT=$(abspath $(flow_dir)/meco.tcl) RUN_LOG_NAME_STEM=5_meco \
-	  MECO_START_DB=5_meco_start.odb MECO_START_SDC=5_meco_start.sdc MECO_SPEF=$(abspath $(meco_spef)) \
+	  MECO_START_DB=5_meco_start.odb MECO_START_SDC=5_meco_start.sdc MECO_SPEF=$(abspath $(meco_spef)) MECO_CARRIES=$(abspath $(meco_carries)) \
 	  MECO_COUNTERS='$(MECO_COUNTERS)' MECO_ROUTE_DB=$(meco_results)/5_route.odb \
 	  run > $(meco_build)/flow/5_meco.log 2>&1 || { grep -i 'error' $(meco_build)/flow/5_meco.log | tail -5; \
 	  echo "meco: the stage failed, see $(meco_build)/flow/5_meco.log"; exit 1; }

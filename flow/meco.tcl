@@ -12,6 +12,10 @@ set dbu [$block getDbUnitsPerMicron]
 set ::meco_touched [dict create]
 set ::meco_used {}
 set ::meco_flops {}
+set ::meco_carries [dict create]
+if {[info exists ::env(MECO_CARRIES)] && $::env(MECO_CARRIES) ne ""} {
+  source $::env(MECO_CARRIES)
+}
 
 proc meco_error {message} {
   error "meco: $message"
@@ -103,7 +107,11 @@ proc new_net {name} {
 
 # Drive a new net from a spare gate whose inputs take the given nets
 proc spare_gate {roles point inputs output_name} {
-  set inst [take_spare $roles $point]
+  return [wire_spare [take_spare $roles $point] $inputs $output_name]
+}
+
+# Wire a spare that was taken before its inputs were built
+proc wire_spare {inst inputs output_name} {
   set net [new_net $output_name]
   reconnect [$inst getFirstOutput] $net
   set pins {}
@@ -445,7 +453,7 @@ proc hold_control {flops reset_pin active} {
 
 set counters {}
 foreach entry $::env(MECO_COUNTERS) {
-  lassign [split $entry :] prefix reset_prefix step
+  lassign [split $entry :] prefix reset_prefix step carry_bit
   if {$step ni {1 2}} {
     meco_error "$prefix steps by '$step', not 1 or 2"
   }
@@ -509,7 +517,12 @@ foreach entry $::env(MECO_COUNTERS) {
       puts "meco: $prefix holds with [[lindex $control 0] getName] at [lindex $control 1] on [llength [lindex $control 2]] pins"
     }
   }
-  lappend counters [list $label $flops $middle $reset_pin $active $step $control]
+  if {$carry_bit eq ""} {
+    set carry_bit $width
+  } elseif {![string is integer -strict $carry_bit] || $carry_bit < 1 || $carry_bit >= $width} {
+    meco_error "$prefix: bit $carry_bit cannot start the part rebuilt from its carry"
+  }
+  lappend counters [list $label $flops $middle $reset_pin $active $step $control $prefix $carry_bit]
 }
 
 # Compare bits 15 to 1 with all ones: NOR3 of QN is Q & Q & Q
@@ -523,9 +536,198 @@ proc ones_groups {label qn middle} {
   return [list $upper [lindex $groups 4]]
 }
 
+# A NOR, AND or OR of any number of nets, from spare NOR3, NOR2, AND4, AND2, OR2 and
+# inverters, with an input repeated where a gate has more pins than the term has nets.
+# A term asked for twice is built once.
+set ::meco_terms [dict create]
+proc spare_term {kind inputs point name} {
+  set names [lsort -unique [lmap net $inputs {$net getName}]]
+  set key [list $kind $names]
+  if {[dict exists $::meco_terms $key]} {
+    return [dict get $::meco_terms $key]
+  }
+  set unique {}
+  foreach net $inputs {
+    if {[lsearch -exact [lmap other $unique {$other getName}] [$net getName]] < 0} {
+      lappend unique $net
+    }
+  }
+  set count [llength $unique]
+  set name ${name}_[dict size $::meco_terms]
+  switch $kind {
+    nor {
+      if {$count == 1} {
+        set net [spare_gate {inva invb} $point $unique $name]
+      } elseif {$count <= 3} {
+        set net [spare_padded [expr {$count == 2 ? {nor2 nor3a nor3b} : {nor3a nor3b}}] $point $unique $name]
+      } else {
+        set groups {}
+        for {set first 0} {$first < $count} {incr first 3} {
+          lappend groups [spare_term nor [lrange $unique $first [expr {$first + 2}]] $point $name]
+        }
+        set net [spare_term and $groups $point $name]
+      }
+    }
+    and {
+      if {$count == 1} {
+        set net [lindex $unique 0]
+      } elseif {$count <= 4} {
+        set net [spare_padded [expr {$count == 2 ? {and2a and2b and4} : {and4}}] $point $unique $name]
+      } else {
+        set groups {}
+        for {set first 0} {$first < $count} {incr first 4} {
+          lappend groups [spare_term and [lrange $unique $first [expr {$first + 3}]] $point $name]
+        }
+        set net [spare_term and $groups $point $name]
+      }
+    }
+    or {
+      if {$count == 1} {
+        set net [lindex $unique 0]
+      } elseif {$count == 2} {
+        set net [spare_gate {or2a or2b or2c or2d} $point $unique $name]
+      } else {
+        set net [spare_gate {inva invb} $point [list [spare_term nor $unique $point $name]] $name]
+      }
+    }
+    default {
+      meco_error "no term of kind $kind"
+    }
+  }
+  dict set ::meco_terms $key $net
+  return $net
+}
+
+proc spare_padded {roles point inputs name} {
+  set inst [take_spare $roles $point]
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  while {[llength $inputs] < $count} {
+    lappend inputs [lindex $inputs end]
+  }
+  return [wire_spare $inst $inputs $name]
+}
+
+# Wire a spare's inputs by pin name
+proc wire_spare_pins {inst pins output_name} {
+  set net [new_net $output_name]
+  reconnect [$inst getFirstOutput] $net
+  foreach {pin input} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      meco_error "[$inst getName] has no pin $pin"
+    }
+    reconnect $iterm $input
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      meco_error "[$inst getName] pin [[$iterm getMTerm] getName] is left open"
+    }
+  }
+  lassign [centre $inst] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts [format "meco: %s (%s) at %.1f %.1f um drives %s" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $output_name]
+  return $net
+}
+
+# Rebuild the top bits of a counter from the carry into its bit k
+# The carry into bit k (c) arrives several gates before the bits above it are summed.
+# For each bit i from k up, with the reset inactive,
+#   next[i] = c ? v[i] : Q[i],  v[i] = Q[i] ^ (Q[i-1:k] all ones & ~(Q[15:k] all ones))
+# where v is Q[15:k] + 1 held at all ones, and both legs are zero in reset. One AOI22 on
+# the inverted legs then takes c last, in place of the sum and the OR that
+# forces it. An OAI22 serves too, as ~((c | ~leg0) & (~c | ~leg1)). Both are one stage:
+# an AO22 (two) took 54 ps where an AOI22 took about 35. The carry nets come from simulating the routed base's netlist
+# (scripts/meco_carries.py); the level's equivalence check proves the edit.
+proc from_carry {prefix label flops qn carry_bit reset_high urgency middle} {
+  set block [ord::get_db_block]
+  set width [dict size $flops]
+  if {![dict exists $::meco_carries $prefix $carry_bit]} {
+    meco_error "no carry net into bit $carry_bit of $prefix"
+  }
+  set carry(1) ""
+  set carry(0) ""
+  foreach {name polarity} [dict get $::meco_carries $prefix $carry_bit] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      meco_error "no net $name in the database"
+    }
+    if {$carry($polarity) eq ""} {
+      set carry($polarity) $net
+    }
+  }
+  if {$carry(1) eq "" && $carry(0) eq ""} {
+    meco_error "no carry net into bit $carry_bit of $prefix"
+  }
+
+  # Take the selecting gates first, the least slack nearest its register
+  set bits {}
+  for {set bit $carry_bit} {$bit < $width} {incr bit} {
+    lappend bits [list [dict get $urgency $bit] $bit]
+  }
+  set muxes [dict create]
+  set sum_x 0
+  set sum_y 0
+  foreach entry [lsort -real -increasing -index 0 $bits] {
+    set bit [lindex $entry 1]
+    set mux [take_spare {aoi22 oai22} [centre [dict get $flops $bit]]]
+    dict set muxes $bit $mux
+    lassign [centre $mux] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre [list [expr {$sum_x / [dict size $muxes]}] [expr {$sum_y / [dict size $muxes]}]]
+
+  # The carry's net in the base drives the adder through an x1 gate. Loaded with every
+  # selecting gate, it and its inverse took 60 ps each, and delayed the bits below k
+  # that share them. So one spare buffer and one inverter take it, nearest the
+  # selecting gates, and drive them.
+  set source [expr {$carry(1) ne "" ? 1 : 0}]
+  set source_net $carry($source)
+  set carry($source) [spare_gate {buf} $centre [list $source_net] meco_${label}_carry_${carry_bit}_$source]
+  set carry([expr {1 - $source}]) [spare_gate {inva invb} $centre [list $source_net] \
+    meco_${label}_carry_${carry_bit}_[expr {1 - $source}]]
+  puts "meco: $label bits $carry_bit to [expr {$width - 1}] from the carry [$source_net getName] (polarity $source) through a buffer and an inverter"
+
+  # Bit i flips with the carry where Q[i-1:k] are ones, unless Q[15:k] are all ones
+  set upper [lmap other [lsort -integer -decreasing [dict keys $flops]] {expr {$other >= $carry_bit ? [dict get $qn $other] : [continue]}}]
+  set all_ones [spare_term nor $upper $middle meco_${label}_ones_from_$carry_bit]
+  dict for {bit mux} $muxes {
+    set point [centre $mux]
+    set kind [string range [[$mux getMaster] getName] 0 2]
+    set below [lmap other [lsort -integer [dict keys $flops]] {expr {$other >= $carry_bit && $other < $bit ? [dict get $qn $other] : [continue]}}]
+    set flip [spare_term nor [list $all_ones {*}$below] $middle meco_${label}_flip_$bit]
+    set not_step [spare_gate {xor} $point [list [dict get $qn $bit] $flip] meco_${label}_not_step_$bit]
+    if {$kind ne "AO2"} {
+      set leg_1 [spare_term or [list $not_step $reset_high] $point meco_${label}_leg1_n_$bit]
+      set leg_0 [spare_term or [list [dict get $qn $bit] $reset_high] $point meco_${label}_leg0_n_$bit]
+    } else {
+      set leg_1 [spare_term nor [list $not_step $reset_high] $point meco_${label}_leg1_$bit]
+      set leg_0 [spare_term nor [list [dict get $qn $bit] $reset_high] $point meco_${label}_leg0_$bit]
+    }
+    if {$kind eq "OAI"} {
+      # ~((c | ~leg0) & (~c | ~leg1))
+      set pins [list A1 $carry(1) A2 $leg_0 B1 $carry(0) B2 $leg_1]
+    } else {
+      # (c & leg1) | (~c & leg0), or its inverse on inverted legs
+      set pins [list A1 $carry(1) A2 $leg_1 B1 $carry(0) B2 $leg_0]
+    }
+    set next [wire_spare_pins $mux $pins meco_${label}_next_$bit]
+    set inst [dict get $flops $bit]
+    reconnect [$inst findITerm D] $next
+    lappend ::meco_flops $inst
+  }
+}
+
 set forcing {}
+set carried {}
 foreach counter $counters {
-  lassign $counter label flops middle reset_pin active step control
+  lassign $counter label flops middle reset_pin active step control prefix carry_bit
   set qn [dict create]
   set d [dict create]
   dict for {bit inst} $flops {
@@ -565,9 +767,19 @@ foreach counter $counters {
     dict set urgency $bit [expr {$step == 2 ? min($slack, $late_slack - 100.0) : $slack}]
   }
   lassign [ones_groups $label $qn $middle] upper top
-  lassign [reset_literal [$reset_pin getNet] $active $middle] reset_term reset_level
+  lassign [reset_literal [$reset_pin getNet] $active $middle] reset_raw reset_level
   if {$reset_level == 1} {
-    set reset_term [spare_gate {inva invb} $middle [list $reset_term] meco_${label}_running]
+    set reset_term [spare_gate {inva invb} $middle [list $reset_raw] meco_${label}_running]
+    set reset_high $reset_raw
+  } else {
+    set reset_term $reset_raw
+    set reset_high ""
+  }
+  if {$carry_bit < [dict size $flops]} {
+    if {$reset_high eq ""} {
+      set reset_high [spare_gate {inva invb} $middle [list $reset_raw] meco_${label}_reset]
+    }
+    lappend carried [list $prefix $label $flops $qn $carry_bit $reset_high $urgency $middle]
   }
   if {$step == 2} {
     set early [spare_gate {and4} $middle [list $upper $top $reset_term $reset_term] meco_${label}_early]
@@ -579,6 +791,10 @@ foreach counter $counters {
     set early [spare_gate {and4} $middle [list $upper $top $reset_term $low] meco_${label}_early]
   }
   foreach half {high low} bits {{15 14 13 12 11 10 9 8} {7 6 5 4 3 2 1 0}} {
+    set bits [lmap bit $bits {expr {$bit < $carry_bit ? $bit : [continue]}}]
+    if {[llength $bits] == 0} {
+      continue
+    }
     set sum_x 0
     set sum_y 0
     foreach bit $bits {
@@ -586,7 +802,7 @@ foreach counter $counters {
       incr sum_x $x
       incr sum_y $y
     }
-    set point [list [expr {$sum_x / 8}] [expr {$sum_y / 8}]]
+    set point [list [expr {$sum_x / [llength $bits]}] [expr {$sum_y / [llength $bits]}]]
     if {$step == 2} {
       set saturate [spare_gate {and2a and2b} $point [list $early $late] meco_${label}_saturate_$half]
     } else {
@@ -608,6 +824,12 @@ foreach entry [lsort -real -increasing -index 0 $forcing] {
   set next [spare_gate {or2a or2b or2c or2d} [centre $inst] [list $old_net $saturate] meco_${label}_next_$bit]
   reconnect $d_pin $next
   lappend ::meco_flops $inst
+}
+
+# Then the bits rebuilt from a carry, which have more slack than the forced bits' last
+# gates once the carry is buffered
+foreach entry $carried {
+  from_carry {*}$entry
 }
 
 # Check that the edit kept every cell, its master and its place
