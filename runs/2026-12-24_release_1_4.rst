@@ -2,15 +2,15 @@ Release 1.4: spare cells and a metal-only ECO
 =============================================
 
 Release 1.4 adds spare modules to the 1.4 GHz grade's base and makes the error
-counters saturate on that base's routed database in metal alone. The base,
-``vologda_cfo_1g4``, is signed off: the clean-checkout ``make signoff
-SIGNOFF_FLAGS=--record`` of be5a0d2 gave SIGNOFF PASS (28 checks) with every
-figure equal to run b4's (runs/excerpts/signoff_release_1_4.txt). The ECO level, ``vologda_cfo_1g4-meco``,
-is built and checked but not signed off: in the same run its setup at SS read
--34.2 ps on ``ADC_MISSING`` bit 15 (3 endpoints), and the item stands in
-``signoff/pending``. That run's other 28 checks passed, equivalence with the
-saturating RTL and the planted wrapping fault among them; frozen failed on the
-database start, and passed from the base's DEF afterwards.
+counters saturate on that base's routed database in metal alone. Both levels
+are signed off: the clean-checkout ``make signoff SIGNOFF_FLAGS=--record`` of
+3451164, in a clone beside the locked files, gave SIGNOFF PASS for
+``vologda_cfo_1g4`` (28 checks) and for ``vologda_cfo_1g4-meco`` (30 checks,
+frozen and faults among them), with ``signoff/pending`` empty, and the whole
+make, with every own check and its bad inputs, exited 0 in 69 minutes
+(runs/excerpts/signoff_release_1_4.txt). The base's figures equal run b4's and
+those of the earlier clean run of be5a0d2. ``signoff run --release`` on those
+results then gave the verdicts in section Release runs.
 
 Spare plan
 ----------
@@ -87,16 +87,36 @@ show a design before its repair.
 Layer fit
 ---------
 
-``make rc-fit`` on run b2's routed layout and sign-off SPEF gave C per layer
-within 6% of the fit from release 1.3 (M2 0.131 against 0.138 fF/um, M5 0.170
-against 0.161, the rest within 3%) and the same R. The comparison of the
-global-route estimate on the 100 worst endpoints with the new figures was not
-run, so ``flow/layer_rc.tcl`` keeps release 1.3's fit.
+``make rc-fit`` on the base's routed layout (the ECO stage's 6_final.def, equal
+to the clean run's) and the clean-checkout run's sign-off SPEF at SS gave the
+same R per layer as release 1.3's fit and C within 7%: M2 0.128 against 0.138
+fF/um, M4 0.133 against 0.138, M5 0.169 against 0.161, M6 0.141 against 0.151,
+M7 0.179 against 0.170, M3 equal. ``make grt-compare`` then timed the base's
+global route on sign-off's 100 worst endpoints at SS in func, once with
+``flow/layer_rc.tcl`` and once with a copy whose M2 to M7 lines take the new
+fit (runs/excerpts/layer_fit_1_4.txt):
+
+=====================================  ==================  ===============
+Estimate less sign-off, 100 endpoints  Kept (release 1.3)  New fit
+=====================================  ==================  ===============
+Mean                                   -1.7 ps             -0.9 ps
+Standard deviation                     2.2 ps              2.2 ps
+Range                                  -5.5 to +4.9 ps     -4.9 to +5.3 ps
+Endpoints that read worse              81                  73
+=====================================  ==================  ===============
+
+The new fit moves the mean 0.8 ps nearer and leaves the spread as it was, and
+the kept figures err on the pessimistic side. A change of that size does not
+warrant moving every global-route decision of both levels, so
+``flow/layer_rc.tcl`` keeps release 1.3's fit, with this comparison as its
+record.
 
 Metal-only ECO
 --------------
 
-The stage went through these versions on the routed bases:
+The stage went through these versions on the routed bases. Setup is sign-off's
+at SS where a sign-off run was made, else the final step's report of the
+routed level:
 
 ==================================================  ===============  =================================
 Edit                                                Routed setup     Cause
@@ -110,39 +130,87 @@ Gated pins checked with the reset active            no net for       DSP_SLIPS: 
                                                     DSP_SLIPS        the reset, forced at D instead
 next[1] before the reset, earliest reset trunk      -58.4 ps         routing a trunk of the reset
                                                                      tree again slowed other registers
-next[1] before the reset, nearest reset leaf        about -16 ps     OR2 at D of ADC_MISSING bits 15
-                                                                     and 14, +17 ps before the edit
+next[1] before the reset, nearest reset leaf        -34.2 ps         OR2 at D of ADC_MISSING bits 15
+                                                    (sign-off)       and 14, +17 ps before the edit
+ADC_MISSING bits 15 to 10 from the carry into       -59.9 ps         the carry (AND3x1) and its
+bit 10, AO22 and AOI22, carry loaded directly                        inverse drove 12 select pins,
+                                                                     60 ps each; bit 9 shares them
+The same, carry through a spare BUFx2 and INVx2     -7.6 ps          AO22 (two stages, 54 ps) on
+                                                                     bits 13, 11 and 15
+Bits 15 to 8 from the carry into bit 8              -29.0 ps         early logic of eight bits on
+                                                                     distant spares loaded QN to 18 fF
+Bits 15 to 10 from the carry into bit 10, AOI22     +8.5 ps          kept
+and OAI22 only                                      (sign-off)
 ==================================================  ===============  =================================
 
-In the last version ``ADC_SPACING`` holds through one pin of the net that
-enables it, ``DSP_SLIPS`` and ``ADC_MISSING`` are forced at D, and about 65
-spares are used. Sign-off of the edit before it (run m8) passed 28 checks,
-equivalence against the saturating RTL and the fault among them, failed
-frozen because sign-off's OpenROAD could not read the layout tool's database
-as the start, and failed record, which had no row yet. With the base's DEF as
-the start, the frozen check passed on the same layout (``signoff run --only
-frozen``): 0 cells added, removed, resized or moved, 162 nets rerouted.
+The kept edit: ``ADC_SPACING`` holds through one pin of the net that enables
+it, ``DSP_SLIPS`` and bits 9 to 0 of ``ADC_MISSING`` are forced at D by an OR2,
+and bits 15 to 10 of ``ADC_MISSING`` select on a buffered copy of the carry
+into bit 10 between the held count and its saturating increment (Vologda-CFO
+specification, section Saturating counters). The carry net is found by
+simulating the routed base's netlist (``scripts/meco_carries.py``), and the
+level's equivalence check proves the edit. Its worst path is now
+``ADC_MISSING`` bit 13 at +8.5 ps; the base's worst, +11.1 ps in the FFT,
+is unchanged.
 
-The clean run's ECO level used 65 of the 1,342 spare cells, in 10 of the 61
-modules (``make spare-usage``): 43 from the half-pitch modules over the
-register file and burst table and 22 from the lattice's, all within 35 um of
-the register file's corner. Power under the workload rose by 0.001 mW (58.663
-against 58.662 mW). The saturation case passed on the level's routed netlist
-and failed on the base's, as it must. ``runs/layout_meco.png`` rings the used
-spares on the level's layout.
+Timing before and after, from sign-off's runs in the clean make:
+
+=========================  =================  ==================
+Figure                     Base               ECO level
+=========================  =================  ==================
+Setup at SS, func/capture  +11.1 ps           +8.5 ps
+Hold at SS, every mode     +21.5 ps (shift)   +21.3 ps (shift)
+Hold at FF, every mode     +9.8 ps            +9.8 ps
+Skew, registers            36.3 ps            36.3 ps
+Insertion delay            284.7 ps           284.7 ps
+Power under the workload   58.662 mW          58.664 mW
+Wire length                344,422 um         346,149 um
+=========================  =================  ==================
+
+Sign-off's frozen check on the ECO level, from the base's routed DEF as its
+start: 0 cells added, 0 removed, 0 resized, 0 moved, and 196 nets rerouted.
+The level used 98 of the 1,342 spare cells, in 11 of the 61 modules, and left
+1,244 (``make spare-usage``): 70 from the half-pitch modules over the register
+file and burst table and 28 from the lattice's; by the registers around them,
+64 in clk_adc ground, 21 in clk_cfg ground and 13 in clk_dsp ground, all
+within 35 um of the register file's corner. The modules that gave most were
+spare_003 (17 cells), spare_013 (16), spare_012 (13) and spare_002 (11), next
+to the burst table's counters. Power under the workload rose by 0.002 mW;
+the power table by class gives the spare cells 0.165 uW of leakage and 0.015 uW
+of internal and switching power in the ECO level, the rest of the rise being
+the switching of the rerouted nets. The saturation case passed on the level's
+routed netlist and failed on the base's, as it must. ``runs/layout_meco.png``
+rings the used spares on the level's layout.
+
+Release runs
+------------
+
+``signoff run signoff/vologda_cfo_1g4.toml --release`` and the same for
+``signoff/vologda_cfo_1g4_meco.toml``, each with ``-j 7`` and its own
+``--out``, on the clean checkout's results after its recorded run:
+
+==========================  ============  =====================================
+Level                       Verdict       Checks
+==========================  ============  =====================================
+``vologda_cfo_1g4``         SIGNOFF PASS  29 passed: goals 5 of 5, record 18 of
+                                          18, lock 3 of 3
+``vologda_cfo_1g4-meco``    SIGNOFF PASS  31 passed: goals 5 of 5, record 18 of
+                                          18, faults 1 of 1, frozen 4 of 4
+==========================  ============  =====================================
 
 What failed and what was not done
 ---------------------------------
 
-* The ECO level misses setup at SS by 34.2 ps in sign-off (about 16 ps in the
-  stage's own final report). The OR2 at D adds about 33 ps to the end of
-  ``ADC_MISSING``'s longest carry chains, which keep about 17 ps before the
-  edit in this placement (41 ps in run b2's, where the level read +3.3 ps).
-  Three edits were tried on this base and on earlier ones; the level is not
-  signed off and stands in ``signoff/pending``.
-* The comparison of the refitted layer figures at global route was not run.
-* The release runs of either level were not made. The clean run's make
-  signoff ended with a failure: the ECO level's own timing check and the
-  hand-off clock check, which counted the 61 tied spare flops as unclocked
-  (mended after the run, in 6548f9a), and the spare usage table, which
-  stopped on a bug (mended in the same commit).
+* The first clean run of release 1.4 (be5a0d2) signed off the base but not the
+  ECO level, which read -34.2 ps at SS, and its make ended with a failure: the
+  ECO level's own timing check, the hand-off clock check, which counted the 61
+  tied spare flops as unclocked (mended in 6548f9a), and the spare usage
+  table, which stopped on a bug (mended in the same commit). The table above
+  gives the four edits that followed; the kept one passed in the second clean
+  run.
+* The ECO level's setup at SS (+8.5 ps) misses the +10 ps aim, though not the
+  target of 0; the AOI22 and OAI22 of bits 13 and 12 stand in the module 6 um
+  south of their registers.
+* The carry finder judges by simulation, not proof (8,192 patterns, each step
+  seen at least 2,688 times); the level's equivalence check is the proof.
+* ``flow/layer_rc.tcl`` keeps release 1.3's fit, by the comparison above.

@@ -11,7 +11,10 @@ every mode and corner), and hold marked "sh." is the shift mode's; the trial
 tree's figures are the flow's own, read before the constraints were sourced
 again. For the runs of release 1.3, "f" marks the flow's final report, which
 extracts as sign-off does, where no sign-off slack run was made, and hold is
-the worst at FF. Overflow is global route's, DRC the router's own markers. Area is standard-cell area with taps, macros
+the worst at FF. For the ECO level's runs of release 1.4 (c10 to c8, and the
+clean run of be5a0d2's total), "f" marks the final step's report of the routed
+level; c10c's figures are sign-off's, from ``make signoff-meco`` on the working
+tree that became 3451164. Overflow is global route's, DRC the router's own markers. Area is standard-cell area with taps, macros
 aside. A dash means the stage was not reached. "working" marks a run on a
 working copy of the flow before its first commit (5c74d13), whose settings
 the record describes.
@@ -61,6 +64,14 @@ Release 1.3, clean checkout   c44d01e  GDS                 +23.3    0        +13
 1.4 b2: 22-cell modules       working  GDS                 +11.5    0        +10.8      0         0      --
 1.4 b4: port bands, scan_en   00a7b8b  GDS                 +11.1    0        +9.8       0         0      10,044 um2
 1.4 m8: ECO level on b4       working  GDS                 -58.0    -1,106   +9.8       0         0      --
+1.4, clean checkout           be5a0d2  GDS                 +11.1    0        +9.8       0         0      10,044 um2
+1.4 ECO, clean checkout       be5a0d2  GDS                 -34.2    -77.6 f  +9.8       0         0      --
+1.4 c10: carry into bit 10    working  GDS                 -59.9 f  -161 f   +9.8 f     0         0      --
+1.4 c10b: carry buffered      working  GDS                 -7.6 f   -7.7 f   +9.8 f     0         0      --
+1.4 c8: carry into bit 8      working  GDS                 -29.0 f  -58.6 f  +9.8 f     0         0      --
+1.4 c10c: AOI22 and OAI22     working  GDS                 +8.5     0        +9.8       0         0      --
+1.4, clean checkout           3451164  GDS                 +11.1    0        +9.8       0         0      10,044 um2
+1.4 ECO, clean checkout       3451164  GDS                 +8.5     0        +9.8       0         0      10,044 um2
 ============================  =======  ==================  =======  =======  =========  ========  =====  =========
 
 Records
@@ -119,7 +130,9 @@ Records
 .. _2026-12-24_release_1_3_1.rst: 2026-12-24_release_1_3_1.rst
 .. _2026-12-24_release_1_4.rst: 2026-12-24_release_1_4.rst
 
-The pictures ``placement.png`` (release 1.3.1's placed design) and
-``layout.png`` (release 1.3.1's routed layout after the ECO stage), both from
-the clean checkout of 1ccbfae, are drawn by OpenROAD from the DEF at 0.2 um a
-pixel and reduced to 16 colours by ``make runs-pictures``.
+The pictures ``placement.png`` (release 1.4's placed base) and ``layout.png``
+(release 1.4's routed base after the ECO stage), and ``layout_meco.png`` (the
+ECO level's routed layout, with its used spare modules ringed by
+``scripts/mark_picture.py``), all from the clean checkout of 3451164 (the first
+two equal, pixel for pixel, those of be5a0d2), are drawn by OpenROAD from the
+DEF at 0.2 um a pixel and reduced to 16 colours by ``make runs-pictures``.

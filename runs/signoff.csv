@@ -58,8 +58,8 @@ vologda_cfo_1g4-meco,exceptions,23
 vologda_cfo_1g4-meco,hold_slack_ns,0.009839
 vologda_cfo_1g4-meco,max_delays_ns,10.714
 vologda_cfo_1g4-meco,period_ns,0.714
-vologda_cfo_1g4-meco,power_mw,58.6629
-vologda_cfo_1g4-meco,setup_slack_ns,-0.034162
+vologda_cfo_1g4-meco,power_mw,58.6637
+vologda_cfo_1g4-meco,setup_slack_ns,0.008476
 vologda_cfo_1g4-meco,synth_cells,61880
 vologda_cfo_1g4-meco,timed_endpoints,71522
-vologda_cfo_1g4-meco,wire_length_um,345591
+vologda_cfo_1g4-meco,wire_length_um,346149
