@@ -86,11 +86,17 @@ module cfo_derotator (
     end
   end
 
-  // Drive the east outputs, zero while no valid word leaves
+  // Drive the east outputs, zero while no valid word leaves. The reset clears
+  // send_valid on the edge where it is first seen, so it also holds the outputs
+  // at zero from that edge.
+  logic send_now;
+
+  assign send_now = send_valid & ~rst;
+
   always_ff @(posedge clk) begin
-    dsp_valid <= send_valid;
-    dsp_start <= send_valid & send_start;
-    dsp_tag   <= send_valid ? send_tag : '0;
+    dsp_valid <= send_now;
+    dsp_start <= send_now & send_start;
+    dsp_tag   <= send_now ? send_tag : '0;
   end
 
   always_ff @(posedge clk) begin
@@ -111,7 +117,7 @@ module cfo_derotator (
       .sin_magnitude (sin_magnitude[8*lane +: 8]),
       .cos_negative  (cos_negative[lane]),
       .sin_negative  (sin_negative[lane]),
-      .send          (send_valid),
+      .send          (send_now),
       .x_out         (dsp_data[12*lane +: 12]),
       .y_out         (dsp_data[96 + 12*lane +: 12])
     );

@@ -12,6 +12,7 @@ module cfo_read_align (
   output logic [1:0]  read_bank,
   output logic [6:0]  read_word,
   output logic        read_fresh,
+  output logic        read_live,
   output logic        aligned,
   output logic [15:0] slip_count
 );
@@ -117,21 +118,55 @@ module cfo_read_align (
 
   // Count the read address freely between reloads
   logic [8:0] read_address;
+  logic [8:0] reload_address;
   logic [8:0] expected_position;
+
+  always_comb begin
+    if (write_position >= READ_OFFSET) begin
+      reload_address = write_position - READ_OFFSET;
+    end else begin
+      reload_address = write_position + (LAST_ADDRESS + 9'd1 - READ_OFFSET);
+    end
+  end
 
   always_ff @(posedge clk_dsp) begin
     if (rst_dsp) begin
       read_address <= '0;
     end else if (reload) begin
-      if (write_position >= READ_OFFSET) begin
-        read_address <= write_position - READ_OFFSET;
-      end else begin
-        read_address <= write_position + (LAST_ADDRESS + 9'd1 - READ_OFFSET);
-      end
+      read_address <= reload_address;
     end else if (read_address == LAST_ADDRESS) begin
       read_address <= '0;
     end else begin
       read_address <= read_address + 9'd1;
+    end
+  end
+
+  // Read each entry live once. A reload after clk_dsp gained on clk_adc sets the
+  // read address behind entries already read, and those entries are read again
+  // with the live flag low, so that a start word among them opens no burst a
+  // second time. first_unread holds the entry after the last one read live, and
+  // an address up to half the ring behind it has been read. A reload after
+  // clk_adc gained skips entries instead, and the address runs on from there.
+  logic [8:0] first_unread;
+  logic [8:0] unread_distance;
+  logic       read_again;
+
+  always_comb begin
+    if (first_unread >= read_address) begin
+      unread_distance = first_unread - read_address;
+    end else begin
+      unread_distance = first_unread + (LAST_ADDRESS + 9'd1) - read_address;
+    end
+  end
+
+  assign read_again = unread_distance != 9'd0 && unread_distance < 9'd192;
+  assign read_live  = aligned & ~read_again;
+
+  always_ff @(posedge clk_dsp) begin
+    if (load) begin
+      first_unread <= reload_address;
+    end else if (!read_again) begin
+      first_unread <= (read_address == LAST_ADDRESS) ? 9'd0 : read_address + 9'd1;
     end
   end
 

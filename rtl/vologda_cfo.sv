@@ -254,6 +254,7 @@ module vologda_cfo #(
   logic [1:0] read_bank;
   logic [6:0] read_word;
   logic       read_fresh;
+  logic       read_live;
 
   cfo_read_align u_read_align (
     .clk_adc    (clk_adc_g),
@@ -266,6 +267,7 @@ module vologda_cfo #(
     .read_bank  (read_bank),
     .read_word  (read_word),
     .read_fresh (read_fresh),
+    .read_live  (read_live),
     .aligned    (dsp_aligned),
     .slip_count (dsp_slips)
   );
@@ -303,7 +305,7 @@ module vologda_cfo #(
     .rst_dsp      (rst_dsp),
     .read_bank    (read_bank),
     .read_word    (read_word),
-    .read_live    (dsp_aligned),
+    .read_live    (read_live),
     .read_fresh   (read_fresh),
     .word_valid   (ring_valid),
     .word_start   (ring_start),

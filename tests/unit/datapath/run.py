@@ -19,7 +19,10 @@ BENCHES = (
     ("tb_side_ring", True, [[]]),
     ("tb_read_align", True, [[]]),
     ("tb_derotation", True, [[]]),
-    ("tb_top", True, [["+dsp_phase=0.37"], ["+dsp_phase=0.71"]]),
+    ("tb_top", True, [["+dsp_phase=0.37"], ["+dsp_phase=0.71"],
+                      ["+case=slip_forward", "+dsp_phase=0.21"],
+                      ["+case=slip_backward", "+dsp_phase=0.53"],
+                      ["+case=dsp_reset", "+dsp_phase=0.29"]]),
 )
 
 
