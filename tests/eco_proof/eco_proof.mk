@@ -8,7 +8,11 @@ ECO_PROOF_RTL     ?= $(ECO_PROOF_ROOT)/rtl
 ECO_PROOF_SOURCES ?=
 ECO_PROOF_BUILD   ?= $(ECO_PROOF_ROOT)/build/eco_proof
 ECO_PROOF_UNITS   ?= cfo_peak_search cfo_burst_table cfo_regfile cfo_estimator vologda_cfo
-ECO_PROOF_RUN      = python3 $(ECO_PROOF_ROOT)/tests/eco_proof/run.py --release $(ECO_PROOF_GOLDEN)
+# The golden side carries the east-port fixes of release 1.4.1, the one functional change to
+# the proved units since 1.1 besides the peak-share test, so that the proofs compare that test alone.
+ECO_PROOF_FIXES   ?= $(ECO_PROOF_ROOT)/tests/eco_proof/east_port_1_1.patch
+ECO_PROOF_RUN      = python3 $(ECO_PROOF_ROOT)/tests/eco_proof/run.py --release $(ECO_PROOF_GOLDEN) \
+  $(addprefix --golden-patch ,$(ECO_PROOF_FIXES))
 
 .PHONY: eco-proof eco-proof-bad
 

@@ -13,7 +13,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 HERE = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(ROOT / "tests" / "release"))
 
-from state_cut import closure, prove_pair, release_texts, renamed, tree_hash  # noqa: E402
+from state_cut import closure, patched_texts, prove_pair, release_texts, renamed, tree_hash  # noqa: E402
 
 SUFFIX = "_1_1"
 MACROS = ["fakeregfile_128x64", "fakeregfile_64x64"]
@@ -91,6 +91,8 @@ def main():
     parser.add_argument("rtl", type=pathlib.Path, help="folder of the patched RTL")
     parser.add_argument("--unit", action="append", choices=list(UNITS), help="unit to prove, repeatable; all by default")
     parser.add_argument("--release", default="36886dc", help="commit of the golden RTL")
+    parser.add_argument("--golden-patch", action="append", default=[],
+                        help="patch of a later functional change, applied to the golden RTL; repeatable")
     parser.add_argument("--build", required=True, type=pathlib.Path)
     parser.add_argument("--bad", action="store_true",
                         help="patch the peak search with share_low_set.patch and pass only when the proof fails")
@@ -104,7 +106,9 @@ def main():
     if not (folder / "vologda_cfo.sv").exists():
         say(f"FAIL (no patched RTL in {folder})")
         return 1
-    golden_texts = {pathlib.Path(path).name: text for path, text in release_texts(ROOT, arguments.release).items()}
+    golden_texts = {pathlib.Path(path).name: text for path, text in
+                    patched_texts(release_texts(ROOT, arguments.release), arguments.golden_patch).items()}
+    say(f"golden: RTL of {arguments.release}" + "".join(f" with {patch}" for patch in arguments.golden_patch))
     candidate_texts = {path.name: path.read_text() for path in sorted(folder.glob("*.sv"))}
     build = arguments.build.resolve()
     if arguments.bad:

@@ -7,7 +7,11 @@ GATE_PROOF_GOLDEN ?= c44d01e
 GATE_PROOF_RTL    ?= $(GATE_PROOF_ROOT)/rtl
 GATE_PROOF_BUILD  ?= $(GATE_PROOF_ROOT)/build/gate_proof
 GATE_PROOF_UNITS  ?= cfo_phasor cfo_derotator
-GATE_PROOF_RUN     = python3 $(GATE_PROOF_ROOT)/tests/gate_proof/run.py --release $(GATE_PROOF_GOLDEN) --rtl $(GATE_PROOF_RTL)
+# The golden side carries the east-port fix of release 1.4.1, the one functional change to
+# these units since 1.3, so that the proofs compare the clock gates alone.
+GATE_PROOF_FIXES  ?= $(GATE_PROOF_ROOT)/tests/gate_proof/east_port_1_3.patch
+GATE_PROOF_RUN     = python3 $(GATE_PROOF_ROOT)/tests/gate_proof/run.py --release $(GATE_PROOF_GOLDEN) --rtl $(GATE_PROOF_RTL) \
+  $(addprefix --golden-patch ,$(GATE_PROOF_FIXES))
 
 .PHONY: gate-proof gate-proof-bad
 

@@ -14,7 +14,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 HERE = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(ROOT / "tests" / "release"))
 
-from state_cut import (aliases, bit_key, closure, release_texts, renamed, state_bits, tree_hash,  # noqa: E402
+from state_cut import (aliases, bit_key, closure, patched_texts, release_texts, renamed, state_bits, tree_hash,  # noqa: E402
                        unpacked_counts)
 
 SUFFIX = "_1_3"
@@ -436,6 +436,8 @@ def main():
     parser.add_argument("--unit", action="append", choices=list(UNITS), help="unit to prove, repeatable; all by default")
     parser.add_argument("--release", default="c44d01e", help="commit of the golden RTL")
     parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl", help="folder of the candidate RTL")
+    parser.add_argument("--golden-patch", action="append", default=[],
+                        help="patch of a later functional change, applied to the golden RTL; repeatable")
     parser.add_argument("--build", required=True, type=pathlib.Path)
     parser.add_argument("--bad", action="store_true",
                         help="apply each unit's wrong-enable patch and pass only when its proof fails")
@@ -450,9 +452,11 @@ def main():
     if not (folder / "vologda_cfo.sv").exists():
         say(f"FAIL (no RTL in {folder})")
         return 1
-    golden_texts = release_texts(ROOT, arguments.release)
+    golden_texts = patched_texts(release_texts(ROOT, arguments.release), arguments.golden_patch)
     candidate_texts = {f"rtl/{path.name}": path.read_text() for path in sorted(folder.glob("*.sv"))}
-    say(f"golden: RTL of {arguments.release}, candidate: {folder} (tree {tree_hash(folder)[:12]})")
+    say(f"golden: RTL of {arguments.release}"
+        + "".join(f" with {patch}" for patch in arguments.golden_patch)
+        + f", candidate: {folder} (tree {tree_hash(folder)[:12]})")
     build = arguments.build.resolve()
 
     failures = 0

@@ -2,8 +2,10 @@
 
 import hashlib
 import json
+import pathlib
 import re
 import subprocess
+import tempfile
 import time
 
 STATE_TYPES = {"$dff", "$adff", "$aldff", "$sdff", "$dffe", "$adffe", "$aldffe", "$sdffe", "$sdffce",
@@ -121,6 +123,23 @@ def release_texts(root, commit):
     # Read the RTL files that the release's design.json lists
     paths = re.findall(r'"(rtl/[\w.]+\.sv)"', git_show(root, commit, "design.json"))
     return {path: git_show(root, commit, path) for path in paths}
+
+
+def patched_texts(texts, patches):
+    # Apply patches to texts keyed by their paths in the repository, in a folder of their own
+    if not patches:
+        return texts
+    with tempfile.TemporaryDirectory() as name:
+        folder = pathlib.Path(name)
+        for path, text in texts.items():
+            (folder / path).parent.mkdir(parents=True, exist_ok=True)
+            (folder / path).write_text(text)
+        for patch in patches:
+            result = subprocess.run(["patch", "-p1", "-s", "--no-backup-if-mismatch", "-d", str(folder), "-i",
+                                     str(pathlib.Path(patch).resolve())], capture_output=True, text=True)
+            if result.returncode != 0:
+                raise SystemExit(f"FAIL (patch {patch} does not apply: {(result.stdout + result.stderr).strip()})")
+        return {path: (folder / path).read_text() for path in texts}
 
 
 def tree_hash(folder):
