@@ -216,10 +216,9 @@ freely after it aligns to the write pointer. Their phase is unknown, may be
 anything and may differ between the four instances. The block treats the two
 as asynchronous: every path between them is a crossing with a bound of one
 period, and none is captured at speed. A slow drift between them is caught as
-a slip and realigned, at the cost of the burst that is leaving, and the
-latency after a forward slip was 389 cycles in the testbench's slip run at
-714 ps, in sign-off's bench (Vologda-CFO interface, section Slips). clk_cfg is
-asynchronous to both.
+a slip and realigned, at the cost of the burst that is leaving, or of a burst
+whose start word lies in the two entries that a backward slip skips. No word leaves twice. The latency after a slip is 389 to 392 cycles
+(Vologda-CFO interface, section Slips). clk_cfg is asynchronous to both.
 
 Sign-off applies a derate of 5% for on-chip variation (0.95 early, 1.05 late)
 and 10% on the register-file macros, whose only timing view is typical.
@@ -316,13 +315,14 @@ and no port accepts a transfer while the logic behind it is in reset.
      - After its release
    * - ``rst_adc_n``
      - West words are dropped and every word in the delay line is lost. The
-       east side stops sending within a few cycles. The register port and
-       clk_dsp side go on.
+       east side sends nothing from the 7th clk_dsp edge after the pin falls.
+       The register port and clk_dsp side go on.
      - The 10th clk_adc edge after the release takes the first west word.
        Words are written invalid until a start word arrives, so start the
        first burst from that edge on.
    * - ``rst_dsp_n``
-     - ``dsp_valid`` is 0. The west side and the estimator go on.
+     - ``dsp_*`` are 0 from the first clk_dsp edge after the pin falls. The
+       west side and the estimator go on.
      - The read side aligns about 4 clk_dsp cycles after the release and sends
        nothing until it reads a start word, so the burst that was leaving is
        dropped and the next burst leaves whole.

@@ -449,7 +449,9 @@ Latency
 Latency is counted in clk_dsp rising edges. It starts after the clk_adc edge
 that samples a start word on the west port and ends with, and includes, the
 clk_dsp edge that launches that word on ``dsp_*``. Every other word of the
-burst leaves the same number of edges after it entered.
+burst leaves the same number of edges after it entered. The read side reads
+each word from the delay line 10 clk_dsp cycles before the edge that launches
+it. "Read on the east side" in this document means that read.
 
 The latency is set when the read side aligns to the write side, after each
 fast reset and each slip, and does not change until the next alignment. In
@@ -466,15 +468,20 @@ a reference. If clk_dsp gains or loses cycles against clk_adc, the read address
 drifts from the synchronized write pointer. Once they differ by more than one
 cycle, the read side counts a slip in ``DSP_SLIPS`` and realigns. The burst that
 is leaving stops at the realignment, and what it has sent is exact.
-``dsp_valid`` then stays low until the next start word is read, so the cut
-burst never resumes, and the bursts after it leave whole.
+``dsp_valid`` then stays low until a start word is read that was not read
+before, so the cut burst never resumes, and no word leaves twice.
 
-The latency after a slip is set by the new alignment and can differ from that
-of normal operation. After clk_dsp stepped forward by three cycles in the
-testbench's slip run, the realigned latency was 389 cycles at every clk_dsp
-phase tried, one below normal operation (Vologda-CFO runs, record of the
-mutant runs). The
-latency limits judge the workload run, which has no slip.
+* When clk_dsp has gained, the realignment sets the read address up to two
+  entries back, and those entries are read again without being sent. The
+  bursts after the cut one leave whole.
+* When clk_dsp has lost, the realignment moves the read address forward by up
+  to two entries, which are never read. A burst whose start word lies in them
+  is lost whole. The bursts after it leave whole.
+
+The latency after a slip is the new alignment's 390 or 391 cycles, less the
+drift since the realignment. That drift stays within one cycle, so the latency
+is 389 to 392 cycles. The latency limits judge the workload run, which has no
+slip.
 
 Register port
 -------------
@@ -508,11 +515,13 @@ after it. A transfer runs as follows.
        that samples ``cfg_req`` = 0.
 
 A new request may begin once ``cfg_ack`` is 0. ``cfg_ack`` is a register
-output. For the registers held in clk_cfg it rises on the first edge that
-samples ``cfg_req`` = 1. For the registers of a fast domain it rises once the
-snapshot handshake with that domain has finished, a few clk_cfg cycles later,
-so you must wait for ``cfg_ack`` instead of counting cycles. ``cfg_rdata`` is
-also 0 during the acknowledge of a write.
+output. It rises on the first edge that samples ``cfg_req`` = 1 for every
+write, and for a read of a register held in clk_cfg, of ``STATUS`` or of an
+unmapped address. For a read of a fast-domain register while that domain
+runs, it rises once the snapshot handshake has finished: at the rated clocks, on the
+5th clk_cfg edge after the first one that samples ``cfg_req`` = 1, or the 6th
+when a synchronizer samples late. Wait for ``cfg_ack`` instead of counting
+cycles. ``cfg_rdata`` is also 0 during the acknowledge of a write.
 
 Addresses are byte addresses of 32-bit words and ``cfg_addr[1:0]`` is ignored.
 An unmapped address reads 0. A write to an unmapped address or to a read-only
@@ -623,20 +632,28 @@ and hold that value until a reset of their domain clears them to 0, because
 software that reads the error counts seldom cannot tell a wrapped count from a
 small one. Two missing completions in one cycle at 0xFFFE also give 0xFFFF.
 
-``LAST_EST`` and ``LAST_PEAK`` change together whenever a descriptor
-completes, and ``ADC_MISSING`` counts the completions with status missing.
+``LAST_EST`` and ``LAST_PEAK`` change together, and only when a descriptor
+completes. ``ADC_MISSING`` counts the completions with status missing. All
+three change on the completion edge. Counting clk_adc edges from the one that
+samples the burst's start word on ``adc_*`` (edge 0):
 
 * A burst that the estimator refused, or that starts while fixed_enable is 1,
-  completes at its start word. ``LAST_PEAK`` then reads 0.
+  completes at its start word, on edge 2. ``LAST_PEAK`` then reads 0.
 * A burst that the estimator accepted completes when its result is written,
-  estimated or missing. A missing result writes increment 0, and ``LAST_PEAK``
-  shows the result's peak bin, exponent and valid-word count in both cases.
+  estimated or missing, on edge ``EST_LATENCY`` + 2. ``EST_LATENCY`` is 114,
+  184 and 328 at N = 64, 128 and 256. A missing result writes increment 0, and
+  ``LAST_PEAK`` shows the result's peak bin, exponent and valid-word count in
+  both cases. The accepted start word itself leaves both registers as they
+  are, so status 0 (pending) is only their reset value.
 * A result is written only while its own burst still holds the descriptor
   (see Where requests meet). A result that is not written changes neither
   register and is not counted.
-* When a start word and a result complete in the same cycle, ``LAST_EST`` and
-  ``LAST_PEAK`` show the start word's completion, and each of the two counts
-  in ``ADC_MISSING`` if it is missing.
+* A start word sampled on edge ``EST_LATENCY`` of an accepted burst completes
+  in the same cycle as that burst's result. ``LAST_EST`` and ``LAST_PEAK`` then
+  show the start word's completion, and each of the two counts in
+  ``ADC_MISSING`` if it is missing.
+
+``ADC_SPACING`` changes with ``ADC_BURSTS``.
 
 ``STATUS`` has no reset value of its own. Its bits are synchronized into
 clk_cfg, so each shows its domain's state of a few clk_cfg cycles before.
@@ -658,7 +675,7 @@ derotate_enable. The copy reaches a
 running fast domain within 12 clk_cfg cycles after ``cfg_ack`` rises, and takes
 effect at the next start word that domain handles. A control written that long
 before a burst's start word (for derotate_enable, before the start word is
-read on the east side) therefore applies to that burst.
+read on the east side; see Latency) therefore applies to that burst.
 
 A write that lands nearer the start word meets it in the clk_adc domain, and
 the order is then free: the burst takes either the old copy or the new one,
@@ -702,9 +719,11 @@ the read as follows.
      - Never includes the change, even when it comes before ``cfg_ack`` rises
 
 ``DSP_BURSTS`` changes on the clk_dsp edge that launches a start word on
-``dsp_*``, and ``ADC_BURSTS`` on the clk_adc edge after the one that samples a
-start word on ``adc_*``. A start word that leaves on edge 4 or later, or enters
-on edge 3 or later, is therefore not in the value read.
+``dsp_*``, and ``ADC_BURSTS`` and ``ADC_SPACING`` on the clk_adc edge after the
+one that samples a start word on ``adc_*``. A start word that leaves on edge 4
+or later, or enters on edge 3 or later, is therefore not in the value read.
+``LAST_EST``, ``LAST_PEAK`` and ``ADC_MISSING`` change on the completion edges
+given under Register map.
 
 Resets
 ------
@@ -721,8 +740,10 @@ while the logic behind it is in reset.
      - While asserted
      - After release
    * - ``rst_adc_n``
-     - West words are dropped. The east side stops within a few cycles, and
-       every word still in the delay line is lost. ``STATUS.adc_running``
+     - West words are dropped. Exact words still leave on up to 5 clk_dsp
+       edges after the pin falls, or 6 when the running level's synchronizer
+       samples late. After that nothing leaves, and every word still in the
+       delay line is lost. ``STATUS.adc_running``
        falls and ``adc_in_reset`` rises. ADC_BURSTS, ADC_MISSING, ADC_SPACING,
        LAST_EST and LAST_PEAK read 0.
      - The first west word taken is the one sampled on the 10th clk_adc edge
@@ -733,7 +754,9 @@ while the logic behind it is in reset.
        that start word. The first burst after the reset gets the controls
        described below the table.
    * - ``rst_dsp_n``
-     - ``dsp_valid`` is 0. DSP_BURSTS, DSP_SLIPS and ``dsp_aligned`` read 0
+     - ``dsp_valid``, ``dsp_start``, ``dsp_tag`` and ``dsp_data`` are 0 from the
+       first clk_dsp edge after the pin falls, so no word is sent or counted
+       there. DSP_BURSTS, DSP_SLIPS and ``dsp_aligned`` read 0
        and ``dsp_in_reset`` reads 1. The write side and the estimator go on.
      - The read side aligns about 4 clk_dsp cycles after the release and
        sends nothing until it reads a start word, so a burst that was leaving
@@ -743,8 +766,10 @@ while the logic behind it is in reset.
      - ``cfg_ack`` stays 0 and requests are ignored. The fast domains keep
        their control copies and go on.
      - ``CTRL``, ``FIXED_INC``, ``SCRATCH`` and ``PEAK_SHARE`` hold their
-       reset values, which are sent to both fast domains, so the peak-share
-       test is switched off from the first start word after the new copy lands.
+       reset values, which are sent to both fast domains and reach them within
+       12 clk_cfg cycles after the release, as a written copy does after
+       ``cfg_ack`` rises. The peak-share test is switched off from the first
+       start word after the new copy lands.
        Results in flight keep their own ratio. The fast-domain counters are not
        reset.
 
@@ -753,7 +778,7 @@ fixed_enable 0, ``FIXED_INC`` 0 and r = 0 for clk_adc, derotate_enable 1 for
 clk_dsp), whatever ``CTRL``, ``FIXED_INC`` and ``PEAK_SHARE`` hold.
 ``PEAK_SHARE`` itself keeps its value, and a result in flight at a clk_adc
 reset is lost with its burst. The copy is reloaded from
-clk_cfg about 2 to 5 clk_cfg cycles after the release. A burst whose start word
+clk_cfg 2 to 6 clk_cfg cycles after the reset pin rises. A burst whose start word
 the domain handles before the reload takes the defaults. A burst that starts
 on the west port in that window therefore goes to the estimator whatever
 ``CTRL`` holds, a burst accepted in that window is judged with r = 0, and one
@@ -860,9 +885,10 @@ Where requests meet
        descriptor still holds the burst that produced it, so the earlier
        burst's result never lands once the later start has taken the
        descriptor, whether the estimator accepted, refused or fixed the later
-       burst. If the descriptor changes within 10 cycles of that read, the
-       tag and increment that the earlier burst takes are not defined, and
-       only its valid, start and length are.
+       burst. The read on the east side comes 10 clk_dsp cycles before the
+       start word leaves (see Latency). If the descriptor changes within 10
+       cycles of that read, the tag and increment that the earlier burst takes
+       are not defined, and only its valid, start and length are.
    * - ``rst_cfg_n`` during a transfer
      - The transfer is dropped and ``cfg_ack`` stays 0. A request still high
        when the reset ends is served after the release as a new transfer. No
@@ -876,11 +902,15 @@ Where requests meet
        can still return the snapshot taken before the reset.
    * - A read of a domain in reset
      - Returns that domain's reset values (0) without waiting for the domain.
-       A read issued as the reset begins may return either the last values
-       or 0.
+       A read whose request is first sampled 3 or more clk_cfg cycles after
+       the reset pin falls returns 0. One sampled earlier may return either
+       the last values or 0.
    * - A register access in the first cycle after a reset ends
-     - After ``rst_cfg_n`` the access is served normally, on the default
-       register values. After a fast reset, a read of that domain returns 0
+     - After ``rst_cfg_n`` the port takes requests from the third clk_cfg edge
+       after the pin rises, the first edge after the reset synchronizer, and
+       serves them normally on the default register values. A request held
+       across the release is taken on that edge, and acknowledged as Register
+       port describes. After a fast reset, a read of that domain returns 0
        until the clk_cfg domain sees the reset end, a few clk_cfg cycles later,
        and the live values after that. A control write is acknowledged at once
        and reaches the domain after its reload.

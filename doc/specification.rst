@@ -206,6 +206,16 @@ the synchronized pointer. A difference of more than one cycle counts a slip in
 ``DSP_SLIPS`` and realigns. After any reset or alignment ``dsp_valid`` stays low
 until a start word is read.
 
+The ring's live flag marks each entry read live once. The read side keeps the
+entry after the last one read live (``first_unread``). A realignment after
+clk_dsp gained sets the read address up to two entries behind it, and an
+address up to half the ring behind ``first_unread`` is read with the live flag
+low, so the derotator closes the cut burst and opens none at a start word read
+again. A realignment after clk_dsp lost skips entries, and the address runs on
+live from there. The derotator's east output registers and its lanes' output
+registers take ``send_valid`` and not the clk_dsp reset, so ``dsp_*`` are 0 from
+the first edge on which the reset is seen.
+
 rst_cfg_n alone returns the register file to its defaults and then sends the
 default controls to both fast domains. A fast reset returns that domain's
 control copy to the defaults, and the copy is reloaded from clk_cfg once the
@@ -950,8 +960,11 @@ figures come from the clock-controller run c4 of release 1.0
 (runs/2026-12-22_worst_paths.rst) and were not measured again for 1.1. The
 insertion delay and skew come from ``make measure`` on the clock-tree layout
 of release 1.1 (runs/2026-12-23_release_1_1.rst), at SS and FF with the
-derates off. The macro clock pins are left out of the skew, because they are
-clocked early on purpose (section Macro hold).
+derates off. The skew that sign-off and ``make measure`` judge against the 80
+ps limit is that of the register clock pins alone. The macro clock pins are
+clocked early on purpose (section Macro hold) and are measured apart, not
+judged. Counted with them, release 1.3's routed clk_adc at SS spans 201.3 to
+271.7 ps, 70.4 ps.
 
 Gated groups
 ~~~~~~~~~~~~
@@ -1067,9 +1080,10 @@ passes when
 
     clock offset + clock-to-output + wire delay >= 58 ps   (at the fast corner)
 
-and delay cells make up only what the offset leaves. The offset counts against
-the 80 ps skew limit, and the later launching flip-flops must stay inside the
-insertion cap. The early macro clock also helps the read path, because the
+and delay cells make up only what the offset leaves. The skew limit of 80 ps
+is judged on the register clock pins alone, so the offset is not counted
+against it (section Clocking gives the span with the macro pins). The later
+launching flip-flops must stay inside the insertion cap. The early macro clock also helps the read path, because the
 read data leaves the macro earlier, and it costs the macro inputs the same
 amount of setup time, which they have to spare as they come straight from
 registers.
@@ -1133,7 +1147,12 @@ prints the figures that the limits judge. You run each check below with
        generators
    * - ``unit``
      - yes
-     - Unit testbenches of the estimator, the datapath and the control logic
+     - Unit testbenches of the estimator, the datapath and the control logic.
+       The datapath's whole-block bench also sweeps slips forward and backward
+       against the read of a start word and pulls rst_dsp_n at ten points of
+       a cycle while a burst leaves, at 714 ps, with a burst monitor: each
+       start word leaves once, a burst leaves a prefix of itself and never
+       resumes, nothing leaves in reset, and ``DSP_BURSTS`` counts what left
    * - ``function``
      - yes
      - Sign-off's lock, design and bench groups, which run the testbench on the
@@ -1158,8 +1177,8 @@ prints the figures that the limits judge. You run each check below with
      - yes
      - Constraints that match every name and leave no endpoint unconstrained,
        legal placement, both supplies connected, and placed setup slack of at
-       least -100 ps in func and capture, with wires estimated as placement
-       estimates them (-40 ps up to release 1.3)
+       least -40 ps in func and capture, with wires estimated as placement
+       estimates them
    * - ``early``
      - yes
      - Sign-off's early run on the placed design (constraints, exceptions and
@@ -1798,8 +1817,9 @@ spare after the tree and at global route, and the final layout reads about
 
 With the fitted wire figure, placement's repair leaves a few heavily loaded x1
 scan flip-flops unbuffered, and the placed design reads -71.6 ps of setup
-slack, where release 1.3's read -12.2 ps. The repair after the tree closes it,
-and the placed-design check of CI now allows -100 ps (section Verification).
+slack, where release 1.3's read -12.2 ps. The repair after the tree closes it.
+Release 1.4 buffers the scan links at placement, and CI's placed-design check
+allows -40 ps (section Verification).
 
 The aim of 58.5 mW was not reached. What is left above release 1.2's 58.52
 mW at this rate is the derotator's faster multiplies and the trees, whose

@@ -123,7 +123,7 @@ scheme = "other"
 from = ["rst_adc_n", "rst_dsp_n"]
 to = ["u_adc_clock.*", "u_dsp_clock.*"]
 modes = ["func"]
-reason = "the clock controllers' own flops are cleared asynchronously and keep their reset values after release until test_capture rises, which the tester holds low around a reset"
+reason = "the clock controllers' own flops are cleared asynchronously; after release capture_seen_reg (reset 1) loads the synchronized test_capture, 0 in func mode, on the first edge, and while test_capture is low neither the edge detect nor pulses_left_reg can move, so a release close to an edge changes no controller output, and in func mode the gate is open whatever the controller holds"
 
 # Resets in the test modes
 [[crossing]]
