@@ -87,7 +87,9 @@ a layout or power run.
        clock phases), and slip (clk_dsp stepped forward and back in
        mid-burst, each step counting one slip and cutting the leaving burst).
        ``make unit`` (Gray steps, alignment after each reset alone, slips with
-       a slow clk_dsp).
+       a slow clk_dsp, and the whole-block bench's slip sweeps, which realign
+       1 to 6 edges after the read of a start word in both directions and
+       check that no burst leaves twice).
    * - R4
      - Toggle handshakes between clk_cfg and the fast domains depended on the
        parity of earlier transfers. After an odd count, a write during
@@ -113,7 +115,9 @@ a layout or power run.
      - ``make xcheck`` (four-state simulation with resets in mid-burst, in
        which no control output may be unknown after reset) on the RTL. Bench
        runs reset_adc and reset_dsp. The same check on the routed netlist
-       (``make signoff``), which passed.
+       (``make signoff``), which passed. ``make unit``'s dsp_reset case
+       (nothing leaves from the first clk_dsp edge after rst_dsp_n falls, at
+       ten points of the cycle).
    * - R6
      - The macro Liberty files carry placeholder power on every clock edge,
        which counts each delay-line macro at about 6.9 mW. With the
