@@ -276,8 +276,9 @@ proc reset_tree {root_net} {
 
 # Take next[1] as it stands before the reset gates it
 # Where the gate that drives bit 1's D ANDs a net of the reset tree into its function
-# (OA211 on C, or an AND2 or AND3), the same function of its other inputs equals next[1]
-# outside reset, and arrives without the reset tree's delay. Otherwise D itself serves.
+# (OA211 on B or C, or an AND2 or AND3), the same function of its other inputs equals
+# next[1] outside reset, and arrives without the reset tree's delay. Otherwise D itself
+# serves.
 proc next_before_reset {d_net reset_net point label} {
   set driver [driver_of $d_net]
   if {$driver eq ""} {
@@ -296,9 +297,10 @@ proc next_before_reset {d_net reset_net point label} {
       }
     }
   }
-  if {[string match OA211* $master] && $reset_pins eq {C}} {
+  if {[string match OA211* $master] && $reset_pins in {B C}} {
+    set other [expr {$reset_pins eq "C" ? "B" : "C"}]
     set either [spare_gate {or2a or2b or2c or2d} $point [list [dict get $pins A1] [dict get $pins A2]] meco_${label}_early_1_or]
-    return [spare_gate {and2a and2b} $point [list $either [dict get $pins B]] meco_${label}_early_1]
+    return [spare_gate {and2a and2b} $point [list $either [dict get $pins $other]] meco_${label}_early_1]
   }
   if {[regexp {^AND(2|3)x} $master] && [llength $reset_pins] == 1} {
     set others [lmap {pin net} $pins {expr {$pin in $reset_pins ? [continue] : $net}}]
@@ -526,11 +528,14 @@ foreach entry $::env(MECO_COUNTERS) {
 }
 
 # Compare bits 15 to 1 with all ones: NOR3 of QN is Q & Q & Q
+# Each group is kept as a term, so that the rebuild from a carry takes it again.
 proc ones_groups {label qn middle} {
   set groups {}
   foreach bits {{1 2 3} {4 5 6} {7 8 9} {10 11 12} {13 14 15}} {
     set inputs [lmap bit $bits {dict get $qn $bit}]
-    lappend groups [spare_gate {nor3a nor3b} $middle $inputs meco_${label}_ones_[lindex $bits 0]]
+    set group [spare_gate {nor3a nor3b} $middle $inputs meco_${label}_ones_[lindex $bits 0]]
+    dict set ::meco_terms [list nor [lsort -unique [lmap net $inputs {$net getName}]]] $group
+    lappend groups $group
   }
   set upper [spare_gate {and4} $middle [lrange $groups 0 3] meco_${label}_ones_1_12]
   return [list $upper [lindex $groups 4]]
@@ -638,12 +643,15 @@ proc wire_spare_pins {inst pins output_name} {
 # Rebuild the top bits of a counter from the carry into its bit k
 # The carry into bit k (c) arrives several gates before the bits above it are summed.
 # For each bit i from k up, with the reset inactive,
-#   next[i] = c ? v[i] : Q[i],  v[i] = Q[i] ^ (Q[i-1:k] all ones & ~(Q[15:k] all ones))
-# where v is Q[15:k] + 1 held at all ones, and both legs are zero in reset. One AOI22 on
-# the inverted legs then takes c last, in place of the sum and the OR that
-# forces it. An OAI22 serves too, as ~((c | ~leg0) & (~c | ~leg1)). Both are one stage:
-# an AO22 (two) took 54 ps where an AOI22 took about 35. The carry nets come from simulating the routed base's netlist
-# (scripts/meco_carries.py); the level's equivalence check proves the edit.
+#   next[i] = s ? v[i] : Q[i],  v[i] = Q[i] ^ (Q[i-1:k] all ones),  s = c & ~(Q[15:k] all ones)
+# so that Q[15:k] + 1 is taken only below all ones, and all ones is held; both legs are
+# zero in reset. The all-ones compare thus gates the select, which the carry makes late
+# anyway, and not each bit's leg: with it in the legs, each leg was seven gates deep from
+# QN, and the compare's extra loads slowed QN itself by 95 ps. One AOI22 on the inverted
+# legs then takes s last, in place of the sum and the OR that forces it. An OAI22 serves
+# too, as ~((s | ~leg0) & (~s | ~leg1)). Both are one stage: an AO22 (two) took 54 ps
+# where an AOI22 took about 35. The carry nets come from simulating the routed base's
+# netlist (scripts/meco_carries.py); the level's equivalence check proves the edit.
 proc from_carry {prefix label flops qn carry_bit reset_high urgency middle} {
   set block [ord::get_db_block]
   set width [dict size $flops]
@@ -685,24 +693,34 @@ proc from_carry {prefix label flops qn carry_bit reset_high urgency middle} {
 
   # The carry's net in the base drives the adder through an x1 gate. Loaded with every
   # selecting gate, it and its inverse took 60 ps each, and delayed the bits below k
-  # that share them. So one spare buffer and one inverter take it, nearest the
-  # selecting gates, and drive them.
+  # that share them. So two spares take it, nearest the selecting gates, drive them, and
+  # gate it with the all-ones compare of Q[15:k] (A): s = c & ~A and its inverse, as
+  # AND2 and NAND2 of c and ~A, or NOR2 and OR2 of ~c and A.
+  set upper [lmap other [lsort -integer [dict keys $flops]] {expr {$other >= $carry_bit ? [dict get $qn $other] : [continue]}}]
+  set all_ones [spare_term nor $upper $middle meco_${label}_ones_from_$carry_bit]
   set source [expr {$carry(1) ne "" ? 1 : 0}]
   set source_net $carry($source)
-  set carry($source) [spare_gate {buf} $centre [list $source_net] meco_${label}_carry_${carry_bit}_$source]
-  set carry([expr {1 - $source}]) [spare_gate {inva invb} $centre [list $source_net] \
-    meco_${label}_carry_${carry_bit}_[expr {1 - $source}]]
-  puts "meco: $label bits $carry_bit to [expr {$width - 1}] from the carry [$source_net getName] (polarity $source) through a buffer and an inverter"
+  if {$source == 1} {
+    set not_ones [spare_gate {inva invb} $middle [list $all_ones] meco_${label}_not_ones_from_$carry_bit]
+    set carry(1) [spare_gate {and2a and2b} $centre [list $source_net $not_ones] meco_${label}_carry_${carry_bit}_1]
+    set carry(0) [spare_gate {nand2} $centre [list $source_net $not_ones] meco_${label}_carry_${carry_bit}_0]
+  } else {
+    set carry(1) [spare_gate {nor2} $centre [list $source_net $all_ones] meco_${label}_carry_${carry_bit}_1]
+    set carry(0) [spare_gate {or2a or2b or2c or2d} $centre [list $source_net $all_ones] meco_${label}_carry_${carry_bit}_0]
+  }
+  puts "meco: $label bits $carry_bit to [expr {$width - 1}] from the carry [$source_net getName] (polarity $source), gated with Q\[[expr {$width - 1}]:$carry_bit\] below all ones"
 
-  # Bit i flips with the carry where Q[i-1:k] are ones, unless Q[15:k] are all ones
-  set upper [lmap other [lsort -integer -decreasing [dict keys $flops]] {expr {$other >= $carry_bit ? [dict get $qn $other] : [continue]}}]
-  set all_ones [spare_term nor $upper $middle meco_${label}_ones_from_$carry_bit]
+  # Bit i flips with the select where Q[i-1:k] are ones: ~v[i] = QN[i] ^ (Q[i-1:k] all ones)
   dict for {bit mux} $muxes {
     set point [centre $mux]
     set kind [string range [[$mux getMaster] getName] 0 2]
     set below [lmap other [lsort -integer [dict keys $flops]] {expr {$other >= $carry_bit && $other < $bit ? [dict get $qn $other] : [continue]}}]
-    set flip [spare_term nor [list $all_ones {*}$below] $middle meco_${label}_flip_$bit]
-    set not_step [spare_gate {xor} $point [list [dict get $qn $bit] $flip] meco_${label}_not_step_$bit]
+    if {[llength $below] == 0} {
+      set not_step [spare_term nor [list [dict get $qn $bit]] $point meco_${label}_not_step_$bit]
+    } else {
+      set flip [spare_term nor $below $middle meco_${label}_flip_$bit]
+      set not_step [spare_gate {xor} $point [list [dict get $qn $bit] $flip] meco_${label}_not_step_$bit]
+    }
     if {$kind ne "AO2"} {
       set leg_1 [spare_term or [list $not_step $reset_high] $point meco_${label}_leg1_n_$bit]
       set leg_0 [spare_term or [list [dict get $qn $bit] $reset_high] $point meco_${label}_leg0_n_$bit]
