@@ -563,10 +563,10 @@ a layout or power run.
      - As K1: the step-1 counters are held through their enable.
        ``ADC_MISSING``'s bits 15 to 10 are rebuilt from the carry into bit
        10, which the adder forms about 110 ps before D's required time: one
-       AOI22 or OAI22 a bit selects, on a buffered copy of the carry, between
-       the held count and its saturating increment, in place of the sum and
-       the OR2 (Vologda-CFO specification, section Saturating counters).
-       Bits 9 to 0 keep the OR2.
+       AOI22 or OAI22 a bit selects, on the carry gated with the all-ones
+       compare of bits 15 to 10, between the held count and its increment,
+       in place of the sum and the OR2 (Vologda-CFO specification, section
+       Saturating counters). Bits 9 to 0 keep the OR2.
      - ``make meco``, sign-off's slack check on ``vologda_cfo_1g4-meco``,
        ``make meco-carries-bad`` for the carry finder.
 

@@ -2069,9 +2069,9 @@ Bits 9 to 0 are ORed with it at the register's D pin. The compare reads the
 flip-flops' QN: five NOR3s give bits 15 to 1 three at a time, and an AND4
 gathers four of them. A second AND4 adds the fifth and the reset (a forced
 step-1 counter takes Q[0] there instead of the late term). next[1] is taken
-before the reset gates it: bit 1's D comes from an OA211 whose C input is a net
-of the reset tree, so a spare OR2 and AND2 rebuild its other function, which
-equals next[1] outside reset and arrives without the tree's delay.
+before the reset gates it: bit 1's D comes from an OA211 whose B or C input is
+a net of the reset tree, so a spare OR2 and AND2 rebuild its other function,
+which equals next[1] outside reset and arrives without the tree's delay.
 NAND2(QN[0], next[1]) = Q[0] | ~next[1] then enters last through an AND2x2
 that drives the OR2s of bits 7 to 0, and a second one those of bits 9 and 8.
 The reset term is the net of the reset tree, of at most 12 loads, whose driver
@@ -2083,17 +2083,23 @@ at SS by 34.2 ps. They are rebuilt instead from the carry into bit 10 (c),
 which the adder forms about 110 ps before D's required time. For each bit i
 from 10 up, outside reset,
 
-  next[i] = c ? v[i] : Q[i],  v[i] = Q[i] ^ (Q[i-1:10] all ones & ~(Q[15:10] all ones))
+  next[i] = s ? v[i] : Q[i],  v[i] = Q[i] ^ (Q[i-1:10] all ones),
+  s = c & ~(Q[15:10] all ones)
 
-where v is Q[15:10] + 1 held at all ones; when Q[15:10] are all ones and a
-carry comes, bits 9 to 0 are forced as above and the whole count is 0xFFFF.
-One AOI22 or OAI22 per bit takes c last, on legs that are zero in reset:
-AOI22(c, ~leg1, ~c, ~leg0), or OAI22(c, ~leg0, ~c, ~leg1). Both are one stage;
-an AO22 (two stages) took 54 ps where they take about 35. The legs and the
-all-ones terms come from the early NOR3, AND2, XOR2 and OR2 spares. The carry's
-net in the base drives the adder through an AND3x1; loaded with all twelve
-select pins, it and its inverse took 60 ps each and delayed bit 9, which shares
-them. So one spare BUFx2 and one INVx2 take it, nearest the select gates.
+so Q[15:10] + 1 is taken only below all ones, and all ones is held; when
+Q[15:10] are all ones and a carry comes, bits 9 to 0 are forced as above and
+the whole count is 0xFFFF. One AOI22 or OAI22 per bit takes s last, on legs
+that are zero in reset: AOI22(s, ~leg1, ~s, ~leg0), or OAI22(s, ~leg0, ~s,
+~leg1). Both are one stage; an AO22 (two stages) took 54 ps where they take
+about 35. The legs come from NOR3, NOR2, AND2, XOR2 and OR2 spares, and the
+all-ones compare of Q[15:10] takes the forcing term's two NOR3 groups and one
+AND2. The compare gates the select, which the carry makes late anyway, and
+not each leg: in each leg it made the leg seven gates deep from QN, and its
+terms loaded QN[12] with 14 pins. The carry's net in the base drives the adder
+through an x1 gate, and loaded with all twelve select pins it and its inverse
+took 60 ps each, so a spare AND2 and NAND2 of the carry and the compare's
+inverse (or NOR2 and OR2 of an inverted carry and the compare) drive the
+select pins, nearest the select gates.
 
 The stage does not find the carry net by name. scripts/meco_carries.py reads
 the base's routed netlist and the Liberty functions, simulates the counter's
