@@ -7,28 +7,32 @@ bursts on its west edge on clk_adc, derotates them and sends them out of its
 east edge on clk_dsp 390 clk_dsp cycles later, with a register port and the
 test pins on its south edge.
 
-Release 1.4 adds 61 spare modules (1,342 cells) to the base layers, so that a
-later change can be made in metal alone, and keeps the outline, pins, pin
-order, macro places, function and timing targets below. It has two levels,
-both signed off by the clean-checkout sign-off of 3451164
-(runs/2026-12-24_release_1_4.rst):
+Release 1.4.1 is release 1.4 with two east-port fixes (Vologda-CFO interface,
+sections Slips and Resets), laid out again from synthesis. Release 1.4 added 61
+spare modules (1,342 cells) to the base layers, so that a later change can be
+made in metal alone, and both keep the outline, pins, pin order, macro places,
+function and timing targets below. Release 1.4.1 has two levels, both signed
+off by the clean-checkout sign-off of 3201b6b
+(runs/2026-12-25_release_1_4_1.rst):
 
-* ``vologda_cfo_1g4``, the base: 58.66 mW, setup +11.1 ps at SS, hold +9.8 ps
-  at FF, 65,591 instances. Build its views with ``make handoff``.
+* ``vologda_cfo_1g4``, the base: 58.90 mW, setup +12.4 ps at SS, hold +9.5 ps
+  at FF, 66,593 instances. Build its views with ``make handoff``.
 * ``vologda_cfo_1g4-meco``, the base's routed database with the error counters
   ``ADC_MISSING``, ``ADC_SPACING`` and ``DSP_SLIPS`` made to saturate at
-  0xFFFF from 98 spare cells and wiring alone (Vologda-CFO interface, section
-  Register map): 58.66 mW, setup +8.5 ps at SS, hold +9.8 ps at FF, the same
-  cells at the same places, 196 nets rerouted. Build its views with ``make
+  0xFFFF from 92 spare cells and wiring alone (Vologda-CFO interface, section
+  Register map): 58.90 mW, setup +12.4 ps at SS, hold +9.5 ps at FF, the same
+  cells at the same places, 190 nets rerouted. Build its views with ``make
   handoff HANDOFF_FLOW=build/meco/flow HANDOFF_BUILD=build/handoff_meco``,
   after ``make meco``.
 
 The ECO level is the revision to integrate. Its cells, their places, the base
 layers, pins, pin order and outline are the base's (sign-off's frozen check),
-and its views replace the base's one for one; its port slacks are within 2 ps
-of the base's (``make port-slack`` on both runs). The spare flops' clocks are tied low, so the
+and its views replace the base's one for one; its port slacks are within 0.3 ps
+of the base's, but for the register port outputs' setup, 4.3 ps less of 5,251
+ps (``make port-slack`` on both runs). The spare flops' clocks are tied low, so the
 views' clock check counts them apart. The notes below describe release 1.3.1,
-whose figures both levels match within a few ps and 0.2 mW.
+whose figures both levels match within a few ps and 0.1 mW, but for the
+east-port rules of release 1.4.1.
 
 Release 1.3.1 is the 1.4 GHz grade of the block with its power brought
 within the grade's budget. Both fast clocks run at 714 ps, and the function,

@@ -2119,6 +2119,20 @@ changed nets, and ``make meco`` fails where the final step's extraction of the
 routed layout shows negative setup or hold slack, since the stage's own
 estimate reads the changed nets on their global routes.
 
+Release 1.4.1: east-port fixes
+------------------------------
+
+Release 1.4.1 is release 1.4 with two east-port defects mended in both levels:
+a burst is sent once after a realignment that reads entries again, and
+``dsp_*`` are 0 from the first clk_dsp edge of a clk_dsp reset (section
+Resets). Its outline, pins, pin order, macro places, spare plan, flow
+settings and targets are release 1.4's, and the layout is new from synthesis
+on. The ECO level is made again on the new base by the same stage, whose
+carry rebuild now gates the select with the all-ones compare (section
+Saturating counters). The clean-checkout run's figures are in the runs record
+(runs/2026-12-25_release_1_4_1.rst): setup +12.4 ps at SS on both levels, hold
++9.5 ps at FF, 58.90 mW, 66,593 instances.
+
 Changes since the plan review
 -----------------------------
 

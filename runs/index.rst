@@ -14,7 +14,8 @@ extracts as sign-off does, where no sign-off slack run was made, and hold is
 the worst at FF. For the ECO level's runs of release 1.4 (c10 to c8, and the
 clean run of be5a0d2's total), "f" marks the final step's report of the routed
 level; c10c's figures are sign-off's, from ``make signoff-meco`` on the working
-tree that became 3451164. Overflow is global route's, DRC the router's own markers. Area is standard-cell area with taps, macros
+tree that became 3451164, and so are m1's of release 1.4.1, on f829d93's clean
+build with the working ``flow/meco.tcl`` that became 3201b6b. Overflow is global route's, DRC the router's own markers. Area is standard-cell area with taps, macros
 aside. A dash means the stage was not reached. "working" marks a run on a
 working copy of the flow before its first commit (5c74d13), whose settings
 the record describes.
@@ -72,6 +73,11 @@ Release 1.3, clean checkout   c44d01e  GDS                 +23.3    0        +13
 1.4 c10c: AOI22 and OAI22     working  GDS                 +8.5     0        +9.8       0         0      --
 1.4, clean checkout           3451164  GDS                 +11.1    0        +9.8       0         0      10,044 um2
 1.4 ECO, clean checkout       3451164  GDS                 +8.5     0        +9.8       0         0      10,044 um2
+1.4.1, clean checkout         f829d93  GDS                 +12.4    0        +9.5       0         0      10,169 um2
+1.4.1 ECO, clean checkout     f829d93  GDS                 -18.2    -56.4    +9.5       0         0      --
+1.4.1 m1: gated select        working  GDS                 +12.4    0        +9.5       0         0      --
+1.4.1, clean checkout         3201b6b  GDS                 +12.4    0        +9.5       0         0      10,169 um2
+1.4.1 ECO, clean checkout     3201b6b  GDS                 +12.4    0        +9.5       0         0      10,169 um2
 ============================  =======  ==================  =======  =======  =========  ========  =====  =========
 
 Records
@@ -103,6 +109,7 @@ Records
 * Release 1.3, the 1.4 GHz grade: `2026-12-23_release_1_3.rst`_
 * Release 1.3.1, power recovery: `2026-12-24_release_1_3_1.rst`_
 * Release 1.4, spare cells and the metal-only ECO: `2026-12-24_release_1_4.rst`_
+* Release 1.4.1, the east-port fixes laid out again: `2026-12-25_release_1_4_1.rst`_
 
 .. _2026-12-22_first_synthesis.rst: 2026-12-22_first_synthesis.rst
 .. _2026-12-22_first_placement.rst: 2026-12-22_first_placement.rst
@@ -129,10 +136,10 @@ Records
 .. _2026-12-23_release_1_3.rst: 2026-12-23_release_1_3.rst
 .. _2026-12-24_release_1_3_1.rst: 2026-12-24_release_1_3_1.rst
 .. _2026-12-24_release_1_4.rst: 2026-12-24_release_1_4.rst
+.. _2026-12-25_release_1_4_1.rst: 2026-12-25_release_1_4_1.rst
 
-The pictures ``placement.png`` (release 1.4's placed base) and ``layout.png``
-(release 1.4's routed base after the ECO stage), and ``layout_meco.png`` (the
-ECO level's routed layout, with its used spare modules ringed by
-``scripts/mark_picture.py``), all from the clean checkout of 3451164 (the first
-two equal, pixel for pixel, those of be5a0d2), are drawn by OpenROAD from the
+The pictures ``placement.png`` (release 1.4.1's placed base) and ``layout.png``
+(release 1.4.1's routed base after the ECO stage), and ``layout_meco.png`` (the
+ECO level's routed layout, with its used spare cells ringed by
+``scripts/mark_picture.py``), all from the clean checkout of 3201b6b, are drawn by OpenROAD from the
 DEF at 0.2 um a pixel and reduced to 16 colours by ``make runs-pictures``.

@@ -34,32 +34,32 @@ vologda_cfo-eco,wire_length_um,343474
 vologda_cfo_1g4,bench_latency_max_cycles,390
 vologda_cfo_1g4,bench_latency_spread_cycles,0
 vologda_cfo_1g4,bench_samples_per_cycle,16
-vologda_cfo_1g4,cell_area_um2,10044.1
+vologda_cfo_1g4,cell_area_um2,10168.6
 vologda_cfo_1g4,core_area_um2,22873.1
 vologda_cfo_1g4,die_area_um2,24273.3
 vologda_cfo_1g4,excepted_endpoints,812
 vologda_cfo_1g4,exceptions,23
-vologda_cfo_1g4,hold_slack_ns,0.009839
+vologda_cfo_1g4,hold_slack_ns,0.00948
 vologda_cfo_1g4,max_delays_ns,10.714
 vologda_cfo_1g4,period_ns,0.714
-vologda_cfo_1g4,power_mw,58.6618
-vologda_cfo_1g4,setup_slack_ns,0.011138
-vologda_cfo_1g4,synth_cells,60152
-vologda_cfo_1g4,timed_endpoints,71522
-vologda_cfo_1g4,wire_length_um,344422
+vologda_cfo_1g4,power_mw,58.898
+vologda_cfo_1g4,setup_slack_ns,0.012397
+vologda_cfo_1g4,synth_cells,61275
+vologda_cfo_1g4,timed_endpoints,71576
+vologda_cfo_1g4,wire_length_um,344338
 vologda_cfo_1g4-meco,bench_latency_max_cycles,390
 vologda_cfo_1g4-meco,bench_latency_spread_cycles,0
 vologda_cfo_1g4-meco,bench_samples_per_cycle,16
-vologda_cfo_1g4-meco,cell_area_um2,10044.1
+vologda_cfo_1g4-meco,cell_area_um2,10168.6
 vologda_cfo_1g4-meco,core_area_um2,22873.1
 vologda_cfo_1g4-meco,die_area_um2,24273.3
 vologda_cfo_1g4-meco,excepted_endpoints,812
 vologda_cfo_1g4-meco,exceptions,23
-vologda_cfo_1g4-meco,hold_slack_ns,0.009839
+vologda_cfo_1g4-meco,hold_slack_ns,0.00948
 vologda_cfo_1g4-meco,max_delays_ns,10.714
 vologda_cfo_1g4-meco,period_ns,0.714
-vologda_cfo_1g4-meco,power_mw,58.6637
-vologda_cfo_1g4-meco,setup_slack_ns,0.008476
-vologda_cfo_1g4-meco,synth_cells,61880
-vologda_cfo_1g4-meco,timed_endpoints,71522
-vologda_cfo_1g4-meco,wire_length_um,346149
+vologda_cfo_1g4-meco,power_mw,58.9001
+vologda_cfo_1g4-meco,setup_slack_ns,0.012397
+vologda_cfo_1g4-meco,synth_cells,60521
+vologda_cfo_1g4-meco,timed_endpoints,71576
+vologda_cfo_1g4-meco,wire_length_um,346012
