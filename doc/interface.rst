@@ -8,8 +8,9 @@ cycles later. A register port on the south edge sets the controls and reads the
 status. The top module is ``vologda_cfo``. Its one parameter, ``FFT_POINTS``
 (written N below), is 64, 128 or 256 and defaults to 64.
 
-Release 1.3, which this document describes, is the 1.4 GHz grade. It runs both
-fast clocks at up to 1.4 GHz, so at its full clock it serves 11.2 GBd, where
+Release 1.4.1, which this document describes, is the 1.4 GHz grade first
+made in release 1.3, with the east-port rules of sections Slips and Resets. It
+runs both fast clocks at up to 1.4 GHz, so at its full clock it serves 11.2 GBd, where
 releases 1.0 to 1.2 ran them at 1.25 GHz for 10 GBd. Every figure counted in
 cycles or in turns per symbol is the same at both rates.
 
@@ -626,8 +627,8 @@ Register map
 
 Bits not listed read 0. ``ADC_BURSTS`` and ``DSP_BURSTS`` wrap at 2^16. The
 error counters ``ADC_MISSING``, ``ADC_SPACING`` and ``DSP_SLIPS`` wrap at 2^16
-in release 1.4's base level (``vologda_cfo_1g4``) and in earlier releases. In
-release 1.4's ECO level (``vologda_cfo_1g4-meco``) they saturate at 0xFFFF
+in the base level (``vologda_cfo_1g4``) of releases 1.4 and 1.4.1 and in
+earlier releases. In their ECO level (``vologda_cfo_1g4-meco``) they saturate at 0xFFFF
 and hold that value until a reset of their domain clears them to 0, because
 software that reads the error counts seldom cannot tell a wrapped count from a
 small one. Two missing completions in one cycle at 0xFFFE also give 0xFFFF.
