@@ -221,8 +221,11 @@ anything and may differ between the four instances. The block treats the two
 as asynchronous: every path between them is a crossing with a bound of one
 period, and none is captured at speed. A slow drift between them is caught as
 a slip and realigned, at the cost of the burst that is leaving, or of a burst
-whose start word lies in the two entries that a backward slip skips. No word leaves twice. The latency after a slip is 389 to 392 cycles
-(Vologda-CFO interface, section Slips). clk_cfg is asynchronous to both.
+whose start word lies in the two entries that a backward slip skips. No word
+leaves twice. A burst that is in the delay line at a realignment leaves later
+or earlier by the cycles that clk_dsp gained or lost on clk_adc between its
+entry and the realignment, and one that enters after it leaves at 389 to 392
+cycles (Vologda-CFO interface, section Slips). clk_cfg is asynchronous to both.
 
 Sign-off applies a derate of 5% for on-chip variation (0.95 early, 1.05 late)
 and 10% on the register-file macros, whose only timing view is typical.

@@ -455,8 +455,9 @@ each word from the delay line 10 clk_dsp cycles before the edge that launches
 it. "Read on the east side" in this document means that read.
 
 The latency is set when the read side aligns to the write side, after each
-fast reset and each slip, and does not change until the next alignment. In
-normal operation it is 390 cycles, or 391 when the pointer synchronizer
+fast reset and each slip, and does not change until the next alignment while
+clk_dsp keeps its phase to clk_adc (see Slips for a drifting phase). In normal
+operation it is 390 cycles, or 391 when the pointer synchronizer
 samples late at the alignment, so it is the same for every burst to within one
 cycle. The derivation is in the Vologda-CFO specification, section Pipeline
 and budgets.
@@ -479,10 +480,22 @@ before, so the cut burst never resumes, and no word leaves twice.
   to two entries, which are never read. A burst whose start word lies in them
   is lost whole. The bursts after it leave whole.
 
-The latency after a slip is the new alignment's 390 or 391 cycles, less the
-drift since the realignment. That drift stays within one cycle, so the latency
-is 389 to 392 cycles. The latency limits judge the workload run, which has no
-slip.
+The read address counts one entry per clk_dsp cycle from the last alignment,
+and an entry is one clk_adc cycle. A burst's latency therefore depends on the
+drift between its entry and the alignment in force when its start word is
+read:
+
+* A burst that entered after that alignment leaves at 389 to 392 cycles,
+  because until a slip is counted the read address keeps within one entry of
+  its offset from the synchronized write pointer.
+* A burst that entered before it leaves later than 390 or 391 cycles by the
+  cycles that clk_dsp gained on clk_adc between the burst's entry and the
+  alignment, or earlier by the cycles that clk_dsp lost, to within one cycle.
+  The alignment set the read address from the write pointer, and so moved
+  every word in the line by the drift.
+
+The latency limits hold while the fast clocks keep one frequency and phase,
+and judge the workload run, which has no slip.
 
 Register port
 -------------

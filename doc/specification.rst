@@ -213,8 +213,8 @@ address up to half the ring behind ``first_unread`` is read with the live flag
 low, so the derotator closes the cut burst and opens none at a start word read
 again. A realignment after clk_dsp lost skips entries, and the address runs on
 live from there. The derotator's east output registers and its lanes' output
-registers take ``send_valid`` and not the clk_dsp reset, so ``dsp_*`` are 0 from
-the first edge on which the reset is seen.
+registers take ``send_valid`` gated by the clk_dsp reset, so ``dsp_*`` are 0
+from the first edge on which the reset is seen.
 
 rst_cfg_n alone returns the register file to its defaults and then sends the
 default controls to both fast domains. A fast reset returns that domain's
@@ -336,8 +336,10 @@ load on the fourth sets the read address to a + k - 376. Counting on, the read
 address reaches a on the 380th clk_dsp edge after A0, which is 2 + D, and the
 word leaves on the 390th. When a synchronizer flip-flop samples the pointer
 late, the load and every read after it come one edge later, and the latency is
-391. It then stays fixed until the next reset or slip, so it is the same for
-every burst to within one cycle.
+391. It then stays fixed until the next alignment while clk_dsp keeps its
+phase to clk_adc, so it is the same for every burst to within one cycle. The
+latency while the phase drifts is given in the Vologda-CFO interface, section
+Slips.
 
 Pointer distance
 ~~~~~~~~~~~~~~~~
